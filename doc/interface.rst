@@ -1,0 +1,385 @@
+Lofa-IWF interface
+==================
+
+Lofa-IWF translates frames between EVPN-VXLAN and PBB. This page gives what is
+seen at the block's ports and registers, and the interfaces between a slice and
+the top level. All multi-byte fields are big-endian on the wire.
+
+Block ports
+-----------
+
+``LANES`` is ``4 * LANES_PER_SLICE`` (8 as built). Lane ``n`` is lane
+``n mod LANES_PER_SLICE`` of slice ``n / LANES_PER_SLICE``. Per-lane buses are
+packed with lane 0 in the lowest bits (``rx_data[512*n +: 512]``).
+
+================  =====  ==================  ======================================
+Port              Dir    Width               Meaning
+================  =====  ==================  ======================================
+``clk``           in     1                   core clock, 740.7 ps
+``rst_n``         in     1                   core reset, active low, asynchronous
+``ref_clk``       in     1                   reference clock, 6.4 ns, asynchronous
+``ref_rst_n``     in     1                   reference reset, active low
+``rx_valid``      in     LANES               beat offered
+``rx_sop``        in     LANES               first beat of a frame
+``rx_eop``        in     LANES               last beat of a frame
+``rx_empty``      in     6 per lane          unused bytes of the last beat
+``rx_data``       in     512 per lane        byte 0 in ``[511:504]``
+``rx_ready``      out    LANES               beat accepted when valid and ready
+``tx_valid``      out    LANES               as on receive
+``tx_sop``        out    LANES
+``tx_eop``        out    LANES
+``tx_empty``      out    6 per lane
+``tx_data``       out    512 per lane
+``tx_ready``      in     LANES               beat taken when valid and ready
+``scan_en``       in     1                   scan shift enable, 0 in operation
+``test_mode``     in     1                   1 in test, 0 in operation
+``scan_in``       in     36                  one per chain
+``scan_out``      out    36                  one per chain
+================  =====  ==================  ======================================
+
+A beat transfers when valid and ready are both 1 at a rising edge of ``clk``.
+``rx_empty`` and ``tx_empty`` count the unused bytes at the end of an
+end-of-frame beat (0 to 63), taken from the low-order end, and are 0 on other
+beats. Frames carry no FCS. ``tx_valid`` with the rest of a beat stays stable
+until ``tx_ready`` takes it. ``rx_ready`` is 0 while the core is in reset and
+until every table has been cleared after reset.
+
+Frame formats
+-------------
+
+A VXLAN frame starts with a 50-byte outer header:
+
+=========  =====  ===========================================================
+Bytes      Size   Field
+=========  =====  ===========================================================
+0-5        6      outer destination MAC
+6-11       6      outer source MAC
+12-13      2      EtherType 0x0800
+14         1      0x45 (IPv4, 5-word header)
+15         1      DSCP and ECN
+16-17      2      IPv4 total length
+18-19      2      identification
+20-21      2      flags and fragment offset
+22         1      TTL
+23         1      protocol, 17 (UDP)
+24-25      2      header checksum
+26-29      4      source address (the remote VTEP)
+30-33      4      destination address
+34-35      2      UDP source port
+36-37      2      UDP destination port, 4789
+38-39      2      UDP length
+40-41      2      UDP checksum
+42         1      VXLAN flags, bit 3 (0x08) set
+43-45      3      reserved
+46-48      3      VNI
+49         1      reserved
+50-55      6      inner C-DA
+56-61      6      inner C-SA
+62-63      2      inner EtherType or tag
+=========  =====  ===========================================================
+
+A PBB frame starts with a 22-byte header:
+
+=========  =====  ===========================================================
+Bytes      Size   Field
+=========  =====  ===========================================================
+0-5        6      B-DA
+6-11       6      B-SA (the remote backbone MAC)
+12-13      2      0x88A8
+14-15      2      B-TAG TCI: PCP (3 bits), DEI, B-VID (12 bits)
+16-17      2      0x88E7
+18-21      4      I-TAG TCI: I-PCP (3), I-DEI, UCA, 3 reserved bits, I-SID (24)
+22-27      6      inner C-DA
+28-33      6      inner C-SA
+34-35      2      inner EtherType or tag
+=========  =====  ===========================================================
+
+The inner frame is everything from the C-DA to the end. Translation replaces
+the outer header and keeps the inner frame byte for byte.
+
+Classification
+~~~~~~~~~~~~~~
+
+Beat 0 of each frame is classified in this order. A frame that is dropped is
+dropped whole, never reaches the transmit port, makes no search and is counted
+once, by its first reason.
+
+1. On the configuration lane (lane 0 of the block) with bytes 12-13 equal to
+   0x88B5: a configuration frame.
+2. Bytes 12-13 equal to 0x0800: VXLAN if byte 23 is 17, bytes 36-37 are 4789
+   and byte 42 has bit 3 set, else dropped as ``drop_kind``. A VXLAN frame
+   whose byte 14 is not 0x45, whose bytes 20-21 have the MF bit or an offset,
+   or whose header checksum (bytes 14-33) does not sum to 0xFFFF in ones'
+   complement is dropped as ``drop_ipv4``.
+3. Bytes 12-13 equal to 0x88A8 and bytes 16-17 equal to 0x88E7: PBB.
+4. Anything else is dropped as ``drop_kind``.
+5. A VXLAN frame shorter than 62 bytes or a PBB frame shorter than 34 bytes is
+   dropped as ``drop_runt`` (the check comes before 2 and 3 take effect, so a
+   runt is never searched).
+6. A PBB frame longer than 1,600 bytes is dropped as ``drop_long``.
+7. A VXLAN frame whose VNI, or a PBB frame whose I-SID, has no valid map entry
+   is dropped as ``drop_no_map``.
+8. A frame whose resolved endpoint is invalid, or is of the same kind as the
+   network the frame came from, is dropped as ``drop_endpoint``.
+
+Translation
+~~~~~~~~~~~
+
+VXLAN to PBB (the frame shrinks by 28 bytes). The I-SID is the VNI map's value
+for the frame's VNI. The new header is:
+
+* B-DA: the endpoint's address;
+* B-SA: register ``local_bmac``;
+* 0x88A8, then TCI ``{3'b000, 1'b0, bvid}`` from register ``bvid``;
+* 0x88E7, then I-TAG TCI ``{3'b000, 1'b0, 1'b0, 3'b000, isid}``.
+
+PBB to VXLAN (the frame grows by 28 bytes; ``L`` is the PBB frame's length in
+bytes, ``L - 22`` its inner length). The VNI is the I-SID map's value for the
+frame's I-SID. The new header is:
+
+* outer destination MAC: the endpoint's next-hop MAC;
+* outer source MAC: register ``router_mac``;
+* 0x0800, 0x45, 0x00, total length ``L + 14``, identification 0x0000, flags
+  0x4000 (DF), TTL 64, protocol 17, the header checksum, source address
+  register ``vtep_ip``, destination address the low 32 bits of the endpoint's
+  address;
+* UDP source port ``0xC000 | (h & 0x3FFF)``, destination port 4789, length
+  ``L - 6``, checksum 0;
+* VXLAN flags 0x08, three zero bytes, the VNI, one zero byte.
+
+``h`` is the XOR of the seven 16-bit words of the inner C-DA, inner C-SA and
+the inner EtherType (input bytes 22 to 35).
+
+The header checksum is the ones' complement of the ones' complement sum of the
+ten header words with the checksum word taken as zero.
+
+Forwarding
+~~~~~~~~~~
+
+The MAC table is keyed by the I-SID and a C-MAC in both directions. For every
+frame that passes classification the lane sends a DA search with the key
+``{isid, C-DA}`` and, unless the C-SA is a group address (bit 0 of its first
+byte set), an SA search with the key ``{isid, C-SA}``.
+
+The DA search resolves an endpoint ID:
+
+* a group C-DA (bit 0 of byte 0 of the C-DA set) takes the map entry's flood
+  endpoint;
+* a hit takes the entry's endpoint ID, provided that endpoint row is valid and
+  its kind and address equal the entry's source kind and source address;
+  otherwise it is treated as a miss;
+* a miss takes the map entry's flood endpoint.
+
+The frame is then built from that endpoint's row, or dropped as
+``drop_endpoint`` if the row is not valid or its kind equals the frame's
+ingress kind (VTEP for a VXLAN frame, B-MAC for a PBB frame).
+
+The SA search learns. Its source address is the outer IPv4 source address
+(zero-extended to 48 bits, kind VTEP) for a VXLAN frame and the B-SA (kind
+B-MAC) for a PBB frame.
+
+* A miss queues a learn.
+* A hit whose source kind and address differ from the frame's is a station
+  move and queues a learn, unless the entry is static.
+* A hit with the same source refreshes the entry (age back to 0) if its age is
+  not 0.
+
+A learn finds the endpoint ID of its source by reading row
+``endpoint_row(address)`` in all four endpoint banks and taking the way whose
+valid row has the same kind and address. With none, the learn is dropped and
+counted (``learn_no_endpoint``). The table writer then reads the key's row in
+both ways. A valid entry with the key is rewritten in place (a station move);
+otherwise the entry goes to way 0 if that row is free, else way 1 if free,
+else the learn is dropped and counted (``table_full``). A new entry has age 0
+and is not static. Learning is enabled by bit 0 of top register
+``control``.
+
+Aging
+~~~~~
+
+The reference domain divides ``ref_clk`` by 256 and sends the core domain one
+reference tick per division. Every ``age_period`` reference ticks (top
+register, 0 disables aging) the table writer sweeps all 4,096 entries once: a
+valid entry that is not static and has age 3 is invalidated, and any other
+valid entry that is not static has its age raised by one. A tick that falls
+during a sweep starts the next sweep when this one ends; further ticks in that
+time are lost.
+
+Tables
+------
+
+Map entry (64 bits, both maps)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ========================================================
+Bits        Field
+==========  ========================================================
+63          valid
+62:58       reserved, 0
+57:34       key (VNI in the VNI map, I-SID in the I-SID map)
+33:10       value (I-SID in the VNI map, VNI in the I-SID map)
+9:0         flood endpoint ID
+==========  ========================================================
+
+Each map has four ways of 256 rows. A key is held in row
+``map_row(key) = key[23:16] ^ key[15:8] ^ key[7:0]`` of any way. Software picks
+the way. With the same key valid in two ways of one row the lookup result is
+not defined.
+
+MAC table row (128 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ========================================================
+Bits        Field
+==========  ========================================================
+127         valid
+126         static
+125:124     age
+123:63      key bits 71:11
+62:53       endpoint ID
+52          source kind (0 VTEP, 1 B-MAC)
+51:4        source address
+3:0         reserved, 0
+==========  ========================================================
+
+The key is ``{isid[23:0], cmac[47:0]}`` (72 bits). Way ``w`` (0 or 1) holds a
+key at index ``i_w = key[10:0] ^ g_w(key[71:11])`` in bank ``8*w + i_w[10:8]``,
+row ``i_w[7:0]``. With ``c_j`` the 11-bit chunks of ``{5'b0, key[71:11]}``,
+``c_0`` lowest, ``g_0`` is the XOR of ``c_0`` to ``c_5`` and ``g_1`` is the XOR
+of ``c_j`` rotated left by ``j`` bits within 11 bits. Because the index is
+invertible given the stored bits, the row holds the full source address.
+
+Endpoint row (128 bits)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ========================================================
+Bits        Field
+==========  ========================================================
+127         valid
+126         kind (0 VTEP, 1 B-MAC)
+125:78      address (a VTEP's IPv4 address in bits 109:78, upper 16 bits 0)
+77:30       next-hop MAC (outer destination MAC, VTEPs only)
+29:0        reserved, 0
+==========  ========================================================
+
+Endpoint ID ``{bank[1:0], row[7:0]}`` names bank ``bank`` (0 to 3), row
+``row``. For learning, an endpoint with address ``a`` must stand in row
+``endpoint_row(a)`` (the XOR of the six address bytes) of some bank. Flood
+endpoints are read by ID only and may stand anywhere.
+
+Configuration
+-------------
+
+Configuration frames enter on lane 0 and their replies leave on lane 0, mixed
+between other frames. One command is carried in beat 0 of a frame; the rest of
+the frame is ignored. Lane 0 executes one command at a time, and its receive
+port holds a second configuration frame back until the reply to the first has
+been sent.
+
+=========  =====  ==================================================
+Bytes      Size   Field
+=========  =====  ==================================================
+0-5        6      destination MAC (not checked)
+6-11       6      source MAC
+12-13      2      0x88B5
+14         1      opcode: 0x01 write, 0x02 read
+15         1      target
+16-17      2      index
+18-19      2      sequence number, returned in the reply
+20-35      16     data (128 bits, bit 127 in byte 20)
+=========  =====  ==================================================
+
+The reply is a 64-byte frame (one beat, ``tx_empty`` 0): bytes 0-5 are the
+command's source MAC, 6-11 its destination MAC, 12-13 0x88B5, byte 14 the
+opcode with bit 7 set, bytes 15-19 as in the command, bytes 20-35 the data
+(read data for a read, the written data for a write), byte 36 the status and
+bytes 37-63 zero. Status 0x00 is success, 0x01 an unknown opcode or target,
+0x02 an index out of range; a failed command changes nothing.
+
+======  =================  ===========  ======================================
+Target  Table              Index        Data
+======  =================  ===========  ======================================
+0x01    VNI map            way, row     map entry in bits 63:0
+0x02    I-SID map          way, row     map entry in bits 63:0
+0x03    slice registers    register     see below
+0x04    endpoint table     endpoint ID  endpoint row
+0x05    MAC table          bank, row    MAC table row, written as given
+0x06    top registers      register     see below
+0x07    lane counters      lane, count  32-bit count in bits 31:0, read only
+======  =================  ===========  ======================================
+
+Map and register writes reach every slice. Indexes: maps ``{way[1:0],
+row[7:0]}`` (10 bits), MAC table ``{bank[3:0], row[7:0]}`` (12 bits), lane
+counters ``{lane[2:0], counter[2:0]}``.
+
+Slice registers (target 0x03), each reset to 0:
+
+=====  ================  =========================================
+Index  Name              Bits
+=====  ================  =========================================
+0      ``vtep_ip``       31:0, the local VTEP's IPv4 address
+1      ``router_mac``    47:0, outer source MAC of VXLAN frames
+2      ``local_bmac``    47:0, B-SA of PBB frames
+3      ``bvid``          11:0, B-VID of PBB frames
+=====  ================  =========================================
+
+Top registers (target 0x06):
+
+=====  =====================  ======  =================================
+Index  Name                   Reset   Bits
+=====  =====================  ======  =================================
+0      ``age_period``         0       31:0, reference ticks per sweep
+1      ``control``            1       bit 0 learning enable
+2      ``learned``            0       new entries written, read only
+3      ``moved``              0       station moves written, read only
+4      ``aged_out``           0       entries invalidated by aging
+5      ``learn_overflow``     0       learns lost to a full queue
+6      ``learn_no_endpoint``  0       learns whose source has no endpoint
+7      ``table_full``         0       learns with both ways taken
+=====  =====================  ======  =================================
+
+Lane counters (target 0x07), 32 bits, wrapping, reset to 0: 0 ``rx_frames``
+(every frame received but configuration frames), 1 ``tx_frames``, 2
+``drop_kind``, 3 ``drop_runt``, 4 ``drop_long``, 5 ``drop_ipv4``, 6
+``drop_no_map``, 7 ``drop_endpoint``.
+
+Resets
+------
+
+Both resets are asynchronous inputs and are synchronized inside the block.
+``rst_n`` must be held low for at least 16 cycles of ``clk``, and ``ref_rst_n``
+for at least 4 cycles of ``ref_clk`` while ``clk`` runs. After ``rst_n`` rises,
+every SRAM row is cleared, which takes about 270 cycles; ``rx_ready`` rises
+when that is done. A core reset loses every frame in flight and every table
+entry. A reference reset alone restarts the divider and can give at most one
+extra reference tick; a core reset alone gives none.
+
+Slice to top
+------------
+
+Every signal crosses at registers on both sides. Per-lane buses are packed
+with the slice's lane 0 lowest.
+
+``srch_req_`` (slice to top, per lane): ``valid``, ``kind`` (0 DA, 1 SA),
+``tag`` (4), ``key`` (72), ``flood`` (10), ``src_kind``, ``src_addr`` (48).
+A request is sent only with a credit in hand. Each lane starts with 8 credits,
+and the top returns one on ``srch_req_credit`` (a one-cycle pulse) as each
+request leaves its queue.
+
+``srch_rsp_`` (top to slice, per lane): ``valid``, ``kind``, ``tag``, ``hit``,
+``drop``, ``ep_id`` (10), ``ep_kind``, ``ep_addr`` (48), ``ep_nexthop`` (48).
+Every request gets exactly one response, in any order; the slice always takes
+it. For an SA search only ``kind`` and ``tag`` have meaning.
+
+``cfg_req_`` (slice 0 to top): a one-cycle ``valid`` with ``opcode``,
+``target``, ``index``, ``seq`` and ``data``. ``cfg_rsp_`` (top to slice): a
+one-cycle ``valid`` with ``status`` and ``data``. One command is outstanding at
+a time.
+
+``map_wr_`` (top to every slice): a one-cycle ``valid`` with ``read``,
+``target`` (0 VNI map, 1 I-SID map, 2 slice register, 3 lane counter),
+``index`` (10) and ``data`` (64). Every slice applies a write, and every slice
+answers each command with a one-cycle ``map_rd_valid`` and ``map_rd_data``
+within 24 cycles, all in the same cycle; for a counter read the top takes the
+slice that the index names. The top sends the next ``map_wr_`` only after the
+answer.

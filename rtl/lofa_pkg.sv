@@ -1,7 +1,7 @@
 package lofa_pkg;
 
   // sizing
-  localparam int LANES_PER_SLICE = 2;
+  localparam int LANES_PER_SLICE = 1;
   localparam int SLICES = 4;
   localparam int LANES = SLICES * LANES_PER_SLICE;
 

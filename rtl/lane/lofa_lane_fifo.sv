@@ -1,0 +1,130 @@
+module lofa_lane_fifo
+  import lofa_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_enable,
+
+  // write side
+  input  logic                  write_valid,
+  input  logic                  write_eop,
+  input  logic [EMPTY_BITS-1:0] write_empty,
+  input  logic [BEAT_BITS-1:0]  write_data,
+  output logic [5:0]            used,
+
+  // verdict of the frame at the read side
+  input  logic                  verdict_valid,
+  input  logic                  verdict_drop,
+  input  logic                  verdict_pbb,
+  output logic                  frame_done,
+
+  // read register
+  output logic                  read_valid,
+  output logic                  read_sop,
+  output logic                  read_eop,
+  output logic [EMPTY_BITS-1:0] read_empty,
+  output logic [BEAT_BITS-1:0]  read_data,
+  output logic                  read_pbb,
+  input  logic                  read_take
+);
+
+  localparam int DEPTH = 32;
+  localparam int WORD_BITS = 1 + EMPTY_BITS + BEAT_BITS;
+
+  logic [5:0]           write_ptr;
+  logic [5:0]           read_ptr;
+  logic [DEPTH-1:0]     read_select;
+  logic [WORD_BITS-1:0] write_word;
+  logic [WORD_BITS-1:0] entry_read [DEPTH];
+  logic [DEPTH-1:0]     entry_eop;
+  logic [WORD_BITS-1:0] read_word;
+
+  assign write_word = {write_eop, write_empty, write_data};
+  assign used = write_ptr - read_ptr;
+
+  // one clock gate per entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic                 gated_clk;
+    logic [WORD_BITS-1:0] word;
+
+    lofa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_valid && write_ptr[4:0] == 5'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      word <= write_word;
+    end
+
+    assign entry_read[i] = word & {WORD_BITS{read_select[i]}};
+    assign entry_eop[i] = word[WORD_BITS-1];
+  end
+
+  // read mux, one-hot select straight from a register
+  always_comb begin
+    read_word = '0;
+    for (int i = 0; i < DEPTH; i++)
+      read_word = read_word | entry_read[i];
+  end
+
+  // read control
+  logic available;
+  logic beat_eop;
+  logic in_frame;
+  logic dropping;
+  logic frame_pbb;
+  logic discard;
+  logic register_free;
+  logic read;
+  logic load;
+
+  assign beat_eop = |(entry_eop & read_select);
+  assign discard = in_frame ? dropping : verdict_drop;
+  assign register_free = !read_valid || read_take;
+  assign read = available && (in_frame || verdict_valid) && (discard || register_free);
+  assign load = read && !discard;
+  assign frame_done = read && beat_eop;
+
+  // non-empty flag kept in a register, off the read decision's path
+  logic last_beat;
+
+  assign last_beat = used == 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      available <= 1'b0;
+      write_ptr <= '0;
+      read_ptr <= '0;
+      read_select <= DEPTH'(1);
+      in_frame <= 1'b0;
+      dropping <= 1'b0;
+      frame_pbb <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      available <= write_valid || (available && !(read && last_beat));
+      if (write_valid)
+        write_ptr <= write_ptr + 6'd1;
+      if (read) begin
+        read_ptr <= read_ptr + 6'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        in_frame <= !beat_eop;
+      end
+      if (read && !in_frame) begin
+        dropping <= verdict_drop;
+        frame_pbb <= verdict_pbb;
+      end
+      read_valid <= load || (read_valid && !read_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      read_sop <= !in_frame;
+      read_pbb <= in_frame ? frame_pbb : verdict_pbb;
+      {read_eop, read_empty, read_data} <= read_word;
+    end
+  end
+
+endmodule

@@ -1,0 +1,52 @@
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# synthesis
+SYNTH_TOOL = gatesyn
+SYNTH_THREADS ?= 4
+SYNTH_EFFORT ?= high
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+
+lofa_slice_RTL = rtl/lofa_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/slice/*.sv))
+lofa_slice_BOXES =
+lofa_slice_BOX_LIBS =
+lofa_slice_BOX_LEFS =
+
+# the top takes the slice's slow view; with SLICE_VIEW_LIB empty the slice is a box without timing
+SLICE_VIEW_LIB ?= $(BUILD)/lofa_slice/views/lofa_slice_slow.lib
+SLICE_VIEW_LEF ?= $(BUILD)/lofa_slice/views/lofa_slice.lef
+lofa_iwf_RTL = rtl/lofa_pkg.sv $(sort $(filter-out rtl/lofa_pkg.sv,$(wildcard rtl/*.sv rtl/*/*.sv)))
+lofa_iwf_BOXES = lofa_slice
+lofa_iwf_BOX_LIBS = $(SLICE_VIEW_LIB)
+lofa_iwf_BOX_LEFS = $(SLICE_VIEW_LEF)
+
+# equivalence of the last layout of each level
+EQUIV_WALL_S ?= 3600
+lofa_slice_CLOCKS = clk
+lofa_iwf_CLOCKS = clk ref_clk
+lofa_slice_FINAL_NETLIST ?= $(BUILD)/lofa_slice/placed/placed.def
+lofa_iwf_FINAL_NETLIST ?= $(BUILD)/lofa_iwf/placed/placed.def
+
+define level_rules
+$(BUILD)/$(1)/synth/synth.v: $$($(1)_RTL) constraints/$(1)_func.sdc constraints/$(1)_ports.sdc tools/synth.tcl $$($(1)_BOX_LIBS)
+	@mkdir -p $$(@D)
+	set -o pipefail; SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=constraints/$(1)_func.sdc \
+	SYNTH_BOXES="$$($(1)_BOXES)" SYNTH_BOX_LIBS="$$($(1)_BOX_LIBS)" SYNTH_BOX_LEFS="$$(if $$($(1)_BOX_LIBS),$$($(1)_BOX_LEFS))" \
+	DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH_TOOL) tools/synth.tcl 2>&1 | tee $$(@D)/synth.log
+
+.PHONY: synth-$(1) eqcheck-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/synth.v
+
+eqcheck-$(1): $(BUILD)/$(1)/synth/synth.v $$($(1)_FINAL_NETLIST)
+	BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_THREADS=$(SYNTH_THREADS) \
+	LEVEL=$(1) CLOCKS="$($(1)_CLOCKS)" RTL="$$($(1)_RTL)" BOXES="$$($(1)_BOXES)" BOX_LEFS="$$($(1)_BOX_LEFS)" \
+	NETLIST=$$($(1)_FINAL_NETLIST) tools/eqcheck.sh
+endef
+
+$(foreach level,lofa_slice lofa_iwf,$(eval $(call level_rules,$(level))))
+
+.PHONY: synth eqcheck
+synth: synth-lofa_slice synth-lofa_iwf
+eqcheck: eqcheck-lofa_slice eqcheck-lofa_iwf

@@ -1,0 +1,8 @@
+create_clock -name clk -period 740.7 [get_ports clk]
+
+# operation
+# scan and test inputs are held low in operation, so the scan muxes and clock gate test enables stay out of the timing
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] lofa_slice_ports.sdc]

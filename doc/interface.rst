@@ -8,7 +8,8 @@ the top level. All multi-byte fields are big-endian on the wire.
 Block ports
 -----------
 
-``LANES`` is ``4 * LANES_PER_SLICE`` (8 as built). Lane ``n`` is lane
+``LANES`` is ``4 * LANES_PER_SLICE``. The block is built with
+``LANES_PER_SLICE = 1``, so it has four lanes. Lane ``n`` is lane
 ``n mod LANES_PER_SLICE`` of slice ``n / LANES_PER_SLICE``. Per-lane buses are
 packed with lane 0 in the lowest bits (``rx_data[512*n +: 512]``).
 
@@ -18,7 +19,8 @@ Port              Dir    Width               Meaning
 ``clk``           in     1                   core clock, 740.7 ps
 ``rst_n``         in     1                   core reset, active low, asynchronous
 ``ref_clk``       in     1                   reference clock, 6.4 ns, asynchronous
-``ref_rst_n``     in     1                   reference reset, active low
+``ref_rst_n``     in     1                   reference reset, active low,
+                                             asynchronous
 ``rx_valid``      in     LANES               beat offered
 ``rx_sop``        in     LANES               first beat of a frame
 ``rx_eop``        in     LANES               last beat of a frame
@@ -41,8 +43,14 @@ A beat transfers when valid and ready are both 1 at a rising edge of ``clk``.
 ``rx_empty`` and ``tx_empty`` count the unused bytes at the end of an
 end-of-frame beat (0 to 63), taken from the low-order end, and are 0 on other
 beats. Frames carry no FCS. ``tx_valid`` with the rest of a beat stays stable
-until ``tx_ready`` takes it. ``rx_ready`` is 0 while the core is in reset and
-until every table has been cleared after reset.
+until ``tx_ready`` takes it. Frames leave a lane in the order they arrived on
+it, and a configuration reply on lane 0 is sent between two frames, never
+inside one. ``rx_ready`` is 0 while the core is in reset and until every table
+has been cleared after reset.
+
+Scan chains 0 to 31 belong to the slices (chains ``8*s`` to ``8*s + 7`` to
+slice ``s``), chains 32 to 34 to the top's ``clk`` registers and chain 35 to
+the reference domain, which it shifts on ``ref_clk``.
 
 Frame formats
 -------------
@@ -100,27 +108,40 @@ the outer header and keeps the inner frame byte for byte.
 Classification
 ~~~~~~~~~~~~~~
 
-Beat 0 of each frame is classified in this order. A frame that is dropped is
-dropped whole, never reaches the transmit port, makes no search and is counted
-once, by its first reason.
+Beat 0 of each frame is classified as it was received, the bytes past the end
+of a short frame included. A frame on the configuration lane (lane 0 of the
+block) whose bytes 12-13 are 0x88B5 is a configuration frame. Every other frame
+is a VXLAN frame if bytes 12-13 are 0x0800, byte 23 is 17, bytes 36-37 are 4789
+and byte 42 has bit 3 set, and a PBB frame if bytes 12-13 are 0x88A8 and bytes
+16-17 are 0x88E7.
 
-1. On the configuration lane (lane 0 of the block) with bytes 12-13 equal to
-   0x88B5: a configuration frame.
-2. Bytes 12-13 equal to 0x0800: VXLAN if byte 23 is 17, bytes 36-37 are 4789
-   and byte 42 has bit 3 set, else dropped as ``drop_kind``. A VXLAN frame
-   whose byte 14 is not 0x45, whose bytes 20-21 have the MF bit or an offset,
-   or whose header checksum (bytes 14-33) does not sum to 0xFFFF in ones'
-   complement is dropped as ``drop_ipv4``.
-3. Bytes 12-13 equal to 0x88A8 and bytes 16-17 equal to 0x88E7: PBB.
-4. Anything else is dropped as ``drop_kind``.
-5. A VXLAN frame shorter than 62 bytes or a PBB frame shorter than 34 bytes is
-   dropped as ``drop_runt`` (the check comes before 2 and 3 take effect, so a
-   runt is never searched).
-6. A PBB frame longer than 1,600 bytes is dropped as ``drop_long``.
-7. A VXLAN frame whose VNI, or a PBB frame whose I-SID, has no valid map entry
-   is dropped as ``drop_no_map``.
-8. A frame whose resolved endpoint is invalid, or is of the same kind as the
-   network the frame came from, is dropped as ``drop_endpoint``.
+A frame is dropped for the first of these reasons that applies. It is dropped
+whole, never reaches the transmit port and is counted once, in the lane
+counter named.
+
+===  ==================  ==========================================================
+#    Counter             Reason
+===  ==================  ==========================================================
+1    ``drop_kind``       neither VXLAN nor PBB (a frame with 0x0800 that fails
+                         the UDP or VXLAN checks included)
+2    ``drop_runt``       VXLAN shorter than 62 bytes, or PBB shorter than 34
+                         bytes, so that it ends before the inner C-SA
+3    ``drop_ipv4``       VXLAN whose byte 14 is not 0x45, whose bytes 20-21
+                         have the MF bit or an offset, or whose header
+                         (bytes 14-33) does not sum to 0xFFFF in ones'
+                         complement
+4    ``drop_long``       PBB longer than 1,600 bytes
+5    ``drop_no_map``     VXLAN whose VNI, or PBB whose I-SID, has no valid map
+                         entry
+6    ``drop_endpoint``   the resolved endpoint row is not valid, or its kind is
+                         that of the network the frame came from
+===  ==================  ==========================================================
+
+Frames dropped for reasons 1, 2, 3 and 5 make no search. A frame dropped as
+``drop_long`` makes its DA search but no SA search, because the SA search of a
+PBB frame waits for the frame's end. A frame dropped as ``drop_endpoint`` has
+made both searches, and its SA search learns as for any other frame. A DA
+search changes no table.
 
 Translation
 ~~~~~~~~~~~
@@ -148,7 +169,8 @@ frame's I-SID. The new header is:
 * VXLAN flags 0x08, three zero bytes, the VNI, one zero byte.
 
 ``h`` is the XOR of the seven 16-bit words of the inner C-DA, inner C-SA and
-the inner EtherType (input bytes 22 to 35).
+the inner EtherType (input bytes 22 to 35). For a PBB frame of 34 or 35 bytes
+the bytes past its end enter ``h`` as received.
 
 The header checksum is the ones' complement of the ones' complement sum of the
 ten header words with the checksum word taken as zero.
@@ -159,7 +181,9 @@ Forwarding
 The MAC table is keyed by the I-SID and a C-MAC in both directions. For every
 frame that passes classification the lane sends a DA search with the key
 ``{isid, C-DA}`` and, unless the C-SA is a group address (bit 0 of its first
-byte set), an SA search with the key ``{isid, C-SA}``.
+byte set), an SA search with the key ``{isid, C-SA}``. A search reads the key's
+row in both ways. It answers with the first way whose row holds the key, or as
+a miss once both ways have missed.
 
 The DA search resolves an endpoint ID:
 
@@ -174,36 +198,73 @@ The frame is then built from that endpoint's row, or dropped as
 ``drop_endpoint`` if the row is not valid or its kind equals the frame's
 ingress kind (VTEP for a VXLAN frame, B-MAC for a PBB frame).
 
-The SA search learns. Its source address is the outer IPv4 source address
+The SA search learns. Its source is the outer IPv4 source address
 (zero-extended to 48 bits, kind VTEP) for a VXLAN frame and the B-SA (kind
-B-MAC) for a PBB frame.
+B-MAC) for a PBB frame. Its result queues at most one request for the table
+writer:
 
-* A miss queues a learn.
-* A hit whose source kind and address differ from the frame's is a station
-  move and queues a learn, unless the entry is static.
-* A hit with the same source refreshes the entry (age back to 0) if its age is
-  not 0.
+* a miss queues a learn;
+* a hit on a static entry queues nothing;
+* a hit whose source kind or address differs from the frame's is a station
+  move and queues a learn;
+* a hit with the same source and an age other than 0 queues a refresh of the
+  row it hit;
+* a hit with the same source and age 0 queues nothing.
 
-A learn finds the endpoint ID of its source by reading row
-``endpoint_row(address)`` in all four endpoint banks and taking the way whose
-valid row has the same kind and address. With none, the learn is dropped and
-counted (``learn_no_endpoint``). The table writer then reads the key's row in
-both ways. A valid entry with the key is rewritten in place (a station move);
-otherwise the entry goes to way 0 if that row is free, else way 1 if free,
-else the learn is dropped and counted (``table_full``). A new entry has age 0
-and is not static. Learning is enabled by bit 0 of top register
-``control``.
+Requests enter a learn queue of 16 entries. Every request of a cycle enters in
+lane order while the queue has room, counted at the start of the cycle, and the
+rest are lost and counted in ``learn_overflow``.
+
+Table writer
+~~~~~~~~~~~~
+
+The table writer is the only writer of the MAC table. It serves one request at
+a time and finishes it, the write included, before it starts the next. It
+reads every row it may write again and builds the row it writes from that
+read, never from the image that a search saw. Configuration commands go first.
+The aging sweep and the learn queue then take turns.
+
+A learn first finds the endpoint ID of its source by reading row
+``endpoint_row(address)`` in all four endpoint banks and taking the lowest bank
+whose valid row has the same kind and address. With none, the learn is dropped
+and counted (``learn_no_endpoint``). The writer then reads the key's row in
+both ways.
+
+=================================  ===========================================
+Rows read                          Outcome
+=================================  ===========================================
+key held, static                   nothing is written
+key held, other source             row rewritten with the new source, endpoint
+                                   ID and age 0, not static (``moved``)
+key held, same source, age not 0   age set to 0
+key held, same source, age 0       nothing is written
+key not held, way 0 row free       new entry in way 0 (``learned``)
+key not held, only way 1 row free  new entry in way 1 (``learned``)
+key not held, both rows taken      nothing is written (``table_full``)
+=================================  ===========================================
+
+A new entry has age 0 and is not static. When bit 0 of top register
+``control`` is 0, the writer drops learns as it takes them from the queue and
+counts nothing, while refreshes go on.
+
+A refresh reads the row the search hit and sets its age to 0, provided the row
+is still valid, holds the key, has the same source kind and address and is not
+static. Otherwise nothing is written.
 
 Aging
 ~~~~~
 
 The reference domain divides ``ref_clk`` by 256 and sends the core domain one
-reference tick per division. Every ``age_period`` reference ticks (top
-register, 0 disables aging) the table writer sweeps all 4,096 entries once: a
-valid entry that is not static and has age 3 is invalidated, and any other
-valid entry that is not static has its age raised by one. A tick that falls
-during a sweep starts the next sweep when this one ends; further ticks in that
-time are lost.
+reference tick per division. The core counts ticks, and at the tick that brings
+the count to ``age_period`` (top register, 0 disables aging and clears the
+count) it starts a sweep and clears the count. A sweep steps through all 4,096
+rows in order of bank and row. At each valid row that is not static, an age of
+3 invalidates the row (``aged_out``) and any other age is raised by one. Static
+and invalid rows are not written. A start that falls during a sweep begins the
+next sweep when this one ends; further starts in that time are lost. A sweep
+in progress always completes, even if ``age_period`` is written meanwhile. A
+dynamic entry that is never refreshed is therefore invalidated by the fourth
+sweep after it was written.
 
 Tables
 ------
@@ -247,7 +308,9 @@ key at index ``i_w = key[10:0] ^ g_w(key[71:11])`` in bank ``8*w + i_w[10:8]``,
 row ``i_w[7:0]``. With ``c_j`` the 11-bit chunks of ``{5'b0, key[71:11]}``,
 ``c_0`` lowest, ``g_0`` is the XOR of ``c_0`` to ``c_5`` and ``g_1`` is the XOR
 of ``c_j`` rotated left by ``j`` bits within 11 bits. Because the index is
-invertible given the stored bits, the row holds the full source address.
+invertible given the stored bits, a row defines its key as
+``{row[123:63], i_w ^ g_w(row[123:63])}``, and there is room for the full
+source address and its kind. A key is never valid in both ways.
 
 Endpoint row (128 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,7 +328,10 @@ Bits        Field
 Endpoint ID ``{bank[1:0], row[7:0]}`` names bank ``bank`` (0 to 3), row
 ``row``. For learning, an endpoint with address ``a`` must stand in row
 ``endpoint_row(a)`` (the XOR of the six address bytes) of some bank. Flood
-endpoints are read by ID only and may stand anywhere.
+endpoints are read by ID only and may stand anywhere. A MAC entry keeps the
+endpoint ID it was learned with, so software that replaces an endpoint should
+delete the MAC rows that name its ID. Until then the forwarding check treats
+them as misses.
 
 Configuration
 -------------
@@ -273,8 +339,8 @@ Configuration
 Configuration frames enter on lane 0 and their replies leave on lane 0, mixed
 between other frames. One command is carried in beat 0 of a frame; the rest of
 the frame is ignored. Lane 0 executes one command at a time, and its receive
-port holds a second configuration frame back until the reply to the first has
-been sent.
+port holds a second configuration frame, and every frame behind it, back until
+the reply to the first has been sent.
 
 =========  =====  ==================================================
 Bytes      Size   Field
@@ -293,8 +359,17 @@ The reply is a 64-byte frame (one beat, ``tx_empty`` 0): bytes 0-5 are the
 command's source MAC, 6-11 its destination MAC, 12-13 0x88B5, byte 14 the
 opcode with bit 7 set, bytes 15-19 as in the command, bytes 20-35 the data
 (read data for a read, the written data for a write), byte 36 the status and
-bytes 37-63 zero. Status 0x00 is success, 0x01 an unknown opcode or target,
-0x02 an index out of range; a failed command changes nothing.
+bytes 37-63 zero. A failed command changes nothing.
+
+======  ====================================================================
+Status  Meaning
+======  ====================================================================
+0x00    success
+0x01    unknown opcode or target, or a write to a read-only register
+0x02    index out of range
+0x03    MAC table write refused: the row is valid and its key is valid in
+        the other way
+======  ====================================================================
 
 ======  =================  ===========  ======================================
 Target  Table              Index        Data
@@ -303,14 +378,23 @@ Target  Table              Index        Data
 0x02    I-SID map          way, row     map entry in bits 63:0
 0x03    slice registers    register     see below
 0x04    endpoint table     endpoint ID  endpoint row
-0x05    MAC table          bank, row    MAC table row, written as given
+0x05    MAC table          bank, row    MAC table row
 0x06    top registers      register     see below
 0x07    lane counters      lane, count  32-bit count in bits 31:0, read only
 ======  =================  ===========  ======================================
 
 Map and register writes reach every slice. Indexes: maps ``{way[1:0],
 row[7:0]}`` (10 bits), MAC table ``{bank[3:0], row[7:0]}`` (12 bits), lane
-counters ``{lane[2:0], counter[2:0]}``.
+counters ``{lane[2:0], counter[2:0]}``. A lane index of ``LANES`` or more is
+out of range.
+
+A MAC table write of an invalid row is written as given. A write of a valid
+row is executed by the table writer, which first reads the row of the row's
+key in the other way. If that row holds the key valid, the write is refused
+with status 0x03. Otherwise the row is written as given, static or not, with
+the age given. MAC table reads are also served by the table writer and return
+the row as stored. The reply to a MAC table command leaves after the writer
+has finished it.
 
 Slice registers (target 0x03), each reset to 0:
 
@@ -325,34 +409,119 @@ Index  Name              Bits
 
 Top registers (target 0x06):
 
-=====  =====================  ======  =================================
+=====  =====================  ======  ========================================
 Index  Name                   Reset   Bits
-=====  =====================  ======  =================================
+=====  =====================  ======  ========================================
 0      ``age_period``         0       31:0, reference ticks per sweep
 1      ``control``            1       bit 0 learning enable
 2      ``learned``            0       new entries written, read only
 3      ``moved``              0       station moves written, read only
-4      ``aged_out``           0       entries invalidated by aging
-5      ``learn_overflow``     0       learns lost to a full queue
-6      ``learn_no_endpoint``  0       learns whose source has no endpoint
-7      ``table_full``         0       learns with both ways taken
-=====  =====================  ======  =================================
+4      ``aged_out``           0       entries invalidated by aging, read only
+5      ``learn_overflow``     0       learns and refreshes lost to a full
+                                      queue, read only
+6      ``learn_no_endpoint``  0       learns whose source has no endpoint,
+                                      read only
+7      ``table_full``         0       learns with both ways taken, read only
+=====  =====================  ======  ========================================
 
 Lane counters (target 0x07), 32 bits, wrapping, reset to 0: 0 ``rx_frames``
-(every frame received but configuration frames), 1 ``tx_frames``, 2
-``drop_kind``, 3 ``drop_runt``, 4 ``drop_long``, 5 ``drop_ipv4``, 6
-``drop_no_map``, 7 ``drop_endpoint``.
+(every frame received but configuration frames), 1 ``tx_frames`` (every frame
+sent but configuration replies), 2 ``drop_kind``, 3 ``drop_runt``, 4
+``drop_long``, 5 ``drop_ipv4``, 6 ``drop_no_map``, 7 ``drop_endpoint``. The top
+registers at indexes 2 to 7 count in 32 bits and wrap.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one row, register or port, the outcome is the
+one given here. "Either order" means that the order is free and that the
+result is one of the two serial orders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - A search and a table writer write on one MAC row
+     - A bank makes one access per cycle, so the search reads the whole row
+       before or after the write. The two halves of a search are read in
+       different cycles; if the key moves between ways in that time, either
+       image may answer, and both were in the table during the search.
+   * - A configuration write and a learn or refresh on one MAC row
+     - The writer serves them one after the other, configuration first if
+       both wait. The learn or refresh then reads the configured row and acts
+       on it as its table says. A static row is never changed by learning.
+   * - A refresh and an expiry of one entry
+     - Either order. An expiry first leaves the row invalid and the refresh
+       writes nothing. A refresh first sets age 0, and the sweep then raises
+       it to 1.
+   * - A refresh and a station move of one entry
+     - Queue order. A refresh served after the move finds another source and
+       writes nothing.
+   * - Two learns of one key (two lanes, or two frames of one lane)
+     - Queue order. The second finds the key and applies the table above, so
+       the last source learned stays.
+   * - Learns of several keys whose rows coincide
+     - Queue order. The first takes way 0, the next way 1, and a third counts
+       ``table_full``.
+   * - A sweep step and any other writer request on one row
+     - Either order, each on the row the other left.
+   * - A configuration write of a MAC row and the key valid in the other way
+     - Refused with status 0x03, also when a learn put the key there after the
+       command was sent.
+   * - A configuration read of a MAC row and pending learns
+     - The read returns the row when the writer serves it. Learns waiting in
+       the queue may be served before or after.
+   * - A map write and a lookup on one map row
+     - Writes and lookups use different slots of the map schedule. A lookup
+       before the write's slot sees the old entry and one after sees the new.
+       Every slice applies the write by the time the reply leaves, so a frame
+       that arrives after the reply uses the new entry.
+   * - A slice register write and frames in flight
+     - A frame that arrives after the reply uses the new value. Frames in
+       flight may use either, register by register.
+   * - An endpoint write and a forwarding read of one row
+     - The read sees the whole old row or the whole new one.
+   * - An endpoint write and a learn's endpoint lookup
+     - Either order. A learn that took the old row writes its ID, and the
+       forwarding check then treats the entry as a miss.
+   * - Two lanes reading one endpoint
+     - One read answers every lane waiting for that ID. Each lane gets its own
+       response.
+   * - Searches of one lane
+     - Responses return in any order and are matched by tag.
+   * - A counter read and events counted in the same cycle
+     - The read returns the count from just before or just after them.
+   * - Age steps and the learn queue
+     - They alternate, so neither waits for more than one of the other.
+   * - A configuration frame while one is outstanding
+     - Lane 0 holds it, and every frame behind it, in its receive port until
+       the first reply has been sent.
+   * - A tick while a sweep runs
+     - One start is held for the end of the sweep; further ones are lost.
+   * - ``age_period`` or ``control`` written during a sweep
+     - The sweep completes. A new ``age_period`` takes effect at the next tick,
+       and learning enable at the next learn taken from the queue.
 
 Resets
 ------
 
 Both resets are asynchronous inputs and are synchronized inside the block.
-``rst_n`` must be held low for at least 16 cycles of ``clk``, and ``ref_rst_n``
-for at least 4 cycles of ``ref_clk`` while ``clk`` runs. After ``rst_n`` rises,
-every SRAM row is cleared, which takes about 270 cycles; ``rx_ready`` rises
-when that is done. A core reset loses every frame in flight and every table
-entry. A reference reset alone restarts the divider and can give at most one
-extra reference tick; a core reset alone gives none.
+``rst_n`` must be held low for at least 3 cycles of ``clk``, and ``ref_rst_n``
+for at least 3 cycles of ``ref_clk``.
+
+A core reset loses every frame in flight, every queued request, every table
+entry and every register value. The block can accept beats for up to 6 cycles
+after ``rst_n`` falls, and those are lost too. After ``rst_n`` rises every
+SRAM row is cleared, and ``rx_ready`` rises at most 300 cycles of ``clk``
+later. A beat offered in the first cycle of ``rx_ready`` is accepted. A core
+reset alone makes no reference tick.
+
+A reference reset alone restarts the divider and makes no tick while it lasts.
+If the tick toggle was 1 it returns to 0, which the core takes as one tick, so
+a reference reset gives at most one extra tick. Nothing else in the core
+domain is affected.
 
 Slice to top
 ------------
@@ -364,12 +533,16 @@ with the slice's lane 0 lowest.
 ``tag`` (4), ``key`` (72), ``flood`` (10), ``src_kind``, ``src_addr`` (48).
 A request is sent only with a credit in hand. Each lane starts with 8 credits,
 and the top returns one on ``srch_req_credit`` (a one-cycle pulse) as each
-request leaves its queue.
+request leaves its queue. ``src_kind`` is the frame's ingress kind in both
+kinds of search.
 
 ``srch_rsp_`` (top to slice, per lane): ``valid``, ``kind``, ``tag``, ``hit``,
 ``drop``, ``ep_id`` (10), ``ep_kind``, ``ep_addr`` (48), ``ep_nexthop`` (48).
 Every request gets exactly one response, in any order; the slice always takes
-it. For an SA search only ``kind`` and ``tag`` have meaning.
+it. For a DA search, ``hit`` is 1 when the entry found passed the forwarding
+check, ``ep_`` carry the resolved endpoint row, and ``drop`` is 1 when that row
+is not valid or its kind equals ``src_kind``. For an SA search only ``kind``
+and ``tag`` have meaning.
 
 ``cfg_req_`` (slice 0 to top): a one-cycle ``valid`` with ``opcode``,
 ``target``, ``index``, ``seq`` and ``data``. ``cfg_rsp_`` (top to slice): a
@@ -383,3 +556,5 @@ answers each command with a one-cycle ``map_rd_valid`` and ``map_rd_data``
 within 24 cycles, all in the same cycle; for a counter read the top takes the
 slice that the index names. The top sends the next ``map_wr_`` only after the
 answer.
+
+``cfg_lane_en`` (strap, top to slice) is 1 on slice 0 only.

@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements alone,
+for faults in ordinary operation, at limits, errors and mode changes, and
+against its budgets. Each finding below has the failing case, its severity,
+the fix now in the specification or the reason for none, and the testbench run
+(``+test=...``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A 1,518-byte PBB frame becomes VXLAN, whose lengths and checksum sit in
+       output beat 0, but its length is known only at beat 23. A PBB frame
+       longer than the FIFO fills it before its end and the lane hangs.
+     - serious
+     - PBB frames are held whole and limited to 1,600 bytes (25 beats);
+       longer ones are dropped and counted. VXLAN frames stay cut-through.
+     - ``+test=frames`` (PBB frame over 1,600 bytes), ``+test=workload``
+       (frames up to 1,600 bytes)
+   * - 2
+     - A broadcast C-DA misses in the DA search, and the top never saw the
+       map's flood endpoint, so the builder has no destination.
+     - serious
+     - The search request carries the flood endpoint, which the top reads on
+       a miss or a group C-DA. Both frame kinds wait for the map.
+     - ``+test=frames`` (group C-DA in each direction)
+   * - 3
+     - A DA search waiting at a busy bank is overwritten or overtaken by the
+       next SA search, and an untagged response is taken as the wrong one.
+     - serious
+     - Credit flow control with a queue per lane at the top, the two halves of
+       a search joined, and a tag and kind on every request and response.
+     - ``+test=frames`` (every lane searching one bank pair),
+       ``+test=workload256``
+   * - 4
+     - Every frame of a two-site interconnect goes to one remote B-MAC, so all
+       lanes read one endpoint bank and fall to half rate.
+     - serious
+     - One endpoint read answers every lane waiting for the same ID.
+     - ``+test=one_endpoint``
+   * - 5
+     - A transmit register that sees a registered ``tx_ready`` loses a beat,
+       sends it twice or runs at half rate.
+     - serious
+     - ``tx_ready`` drives the transmit register's and skid entry's load
+       enables through a fanout tree within the 348.7 ps left inside.
+     - ``+test=backpressure``
+   * - 6
+     - The case of finding 1, reached from the limit side: a long PBB frame
+       hangs its lane.
+     - serious
+     - As finding 1.
+     - ``+test=frames``
+   * - 7
+     - A refresh queued from an SA hit on key K is written after aging expired
+       K and configuration put static entry S in the row, so S is lost and K
+       returns.
+     - serious
+     - The table writer reads the row again and writes only if it is valid,
+       holds the key and the same source, and is not static. The MAC table's
+       model check found this interleaving and five more, each now a case.
+     - ``make model``; ``+test=learning`` (refreshes racing expiry and
+       configuration writes)
+   * - 8
+     - Short-frame traffic uses every map slot, so a map write stalls and its
+       reply never returns.
+     - serious
+     - A fixed 16-slot map schedule with two slots kept for configuration.
+     - ``+test=short`` (configuration under full short-frame traffic)
+   * - 9
+     - The 1,042 FIFO write-data nets pass 110 ps with a BUFx4 but fail 80 ps,
+       and about 3,700 hold endpoints repaired at 5 ps fail at 10 ps, which
+       spends the B0 budget of 3% of instances before the ECO begins.
+     - serious
+     - A0 is repaired with B0's figures as margins (79.2 ps on data nets,
+       10 ps of hold) and signed off at A0's limits; each A0 sign-off reports
+       the B0 exposure, which must stay under 3%.
+     - slice and top placement runs (repair margins), B0 exposure count in
+       each A0 sign-off run
+   * - 10
+     - A reference reset with the toggle at 1, or a core reset that clears
+       the edge detector, shows an edge, so every dynamic entry ages a step
+       early.
+     - minor
+     - The edge detector's history follows the synchronized toggle through a
+       core reset; a reference reset alone gives at most one extra tick.
+     - ``+test=reset`` (each reset in each cycle of the toggle crossing)
+   * - 11
+     - ``scan_en`` held constant in both modes left its paths and the capture
+       cycle untimed.
+     - minor
+     - In ``shift``, ``scan_en`` is a timed input with the scan ports' budget.
+     - ``shift`` timing in each level's sign-off run
+   * - 12
+     - A frame that ends before its inner C-SA had bytes past its end learned
+       as the C-SA.
+     - minor
+     - Such frames are dropped as ``drop_runt`` before any search.
+     - ``+test=frames``, ``+test=short``
+   * - 13
+     - Strips of 7 um did not fit the outline, and port buffers in them sat
+       about 55 um from a tap against the 30 um rule.
+     - serious
+     - 14 um strips (14.256 um on the site grid) and an outline whose widths
+       add up.
+     - slice and top floorplan runs, floorplan check in CI (strips, taps)
+   * - 14
+     - Sized from synthesized flops, the slice rises from 58% to about 66%
+       once its flops become scan flops.
+     - serious
+     - Utilization is defined on the scan-inserted netlist over the core that
+       SRAMs and halos leave free, and the outline is computed from it.
+     - slice floorplan run (58.1% at one lane), floorplan check in CI
+   * - 15
+     - The band draws about 1.6 W/mm2, and with single feed points the top's
+       drop reached 2.7% against its 2% share, while a slice used 0.2% of its
+       1%.
+     - serious
+     - The 3% is split 0.5% in a slice and 2.5% at the top, with every bump
+       feeding its pad area at several points.
+     - each level's sign-off run (static IR)
+   * - 16
+     - The case of finding 9, reached from the hold-buffer count.
+     - serious
+     - As finding 9.
+     - as finding 9
+   * - 17
+     - With receive registers at t, FIFO flops at t + 50 and transmit
+       registers at t + 60, the receive registers sit 48 ps from the mean
+       against 30 ps.
+     - serious
+     - The slice's tree is balanced to the FIFO leaves and every port register
+       stays within 30 ps of the slice's mean arrival.
+     - slice clock-tree and sign-off runs (port budgets at mean arrival)
+
+Second reading
+--------------
+
+A second reading of the plan, again by reading only, raised four cases. Each
+held for the plan as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 16 40
+
+   * - #
+     - Case
+     - Status
+     - Rule and coverage
+   * - 1
+     - A frame whose C-DA was learned behind another endpoint of its own
+       ingress kind is built from that endpoint's row and leaves with a
+       meaningless header.
+     - fixed
+     - The endpoint row keeps its kind, and a frame whose endpoint is of its
+       ingress kind is dropped as ``drop_endpoint``. ``+test=learning``
+       (a C-DA behind the ingress kind).
+   * - 2
+     - At 256-byte frames the sustained rate rests on each lane's queued
+       searches reaching busy banks, which the mixed-length workload never
+       loads.
+     - fixed
+     - Each lane presents its queued searches to the arbiters in rotation, so
+       a search waiting at a busy bank holds back no other. One lane per
+       slice halves the bank load to 25%. ``+test=workload256`` runs 256-byte
+       VXLAN frames alone on every lane.
+   * - 3
+     - An endpoint replaced at the same ID redirects every C-MAC learned
+       behind the old one.
+     - fixed
+     - A DA hit uses its endpoint only if the row is valid and holds the
+       entry's source kind and address, and floods otherwise.
+       ``+test=learning`` (an endpoint replaced at the same ID).
+   * - 4
+     - A 32-bit source tag misses a station move between a VTEP and a B-MAC
+       whose low 32 bits agree.
+     - fixed
+     - The MAC index is invertible, so a row stores key bits 71:11 and the
+       full 48-bit source address with its kind. ``+test=learning`` (moves
+       between addresses that share their low 32 bits).

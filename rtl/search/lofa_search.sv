@@ -57,4 +57,292 @@ module lofa_search
   input  logic                          test_enable
 );
 
+  localparam int WAY_BANKS = 8;
+  localparam int MAC_BANKS = 2 * WAY_BANKS;
+  localparam int EP_BANKS = 4;
+  localparam int RESULT_BITS = EP_ID_BITS + 3 + ADDR_BITS;
+  localparam int ENDPOINT_BITS = 2 + ADDR_BITS + MAC_BITS;
+  localparam int STARVE_CYCLES = 16;
+
+  // clearing after reset
+  logic [7:0]                                  clear_row;
+  logic                                        checks_armed;
+
+  // lanes to MAC banks
+  logic [LANES-1:0][1:0][7:0]                  bank_request;
+  logic [LANES-1:0][1:0]                       bank_granted;
+  logic [LANES-1:0][1:0][7:0]                  bank_row;
+  logic [LANES-1:0][KEY_HI_BITS-1:0]           bank_key;
+
+  // MAC banks
+  logic [MAC_BANKS-1:0]                        mac_busy;
+  logic [MAC_BANKS-1:0]                        mac_writer_take;
+  logic [MAC_BANKS-1:0]                        mac_writer_force;
+  logic [MAC_BANKS-1:0][LANES-1:0]             mac_grant_next;
+  logic [1:0][WAY_BANKS-1:0]                   mac_hit;
+  logic [1:0][WAY_BANKS-1:0][RESULT_BITS-1:0]  mac_result;
+  logic [MAC_BANKS-1:0]                        mac_writer_read;
+  logic [MAC_BANKS-1:0][ROW_BITS-1:0]          mac_read_data;
+
+  // table writer port
+  logic [4:0]                                  writer_wait;
+  logic                                        writer_starved;
+  logic [7:0]                                  writer_row;
+  logic                                        writer_write;
+  logic [ROW_BITS-1:0]                         writer_data;
+
+  // endpoint requests and banks
+  logic [LANES-1:0]                            endpoint_request;
+  logic [LANES-1:0][EP_ID_BITS-1:0]            endpoint_id;
+  logic [LANES-1:0]                            endpoint_served;
+  logic [LANES-1:0][LANES-1:0]                 endpoint_same;
+  logic [EP_BANKS-1:0][LANES-1:0]              ep_bank_request;
+  logic [LANES-1:0][7:0]                       ep_lane_row;
+  logic [EP_BANKS-1:0]                         ep_busy;
+  logic [EP_BANKS-1:0]                         ep_port_take;
+  logic [EP_BANKS-1:0]                         ep_port_force;
+  logic [EP_BANKS-1:0][LANES-1:0]              ep_served;
+  logic [EP_BANKS-1:0][ROW_BITS-1:0]           ep_data;
+  logic [EP_BANKS-1:0][ENDPOINT_BITS-1:0]      endpoint_data;
+
+  // endpoint port
+  logic [4:0]                                  port_wait;
+  logic                                        port_starved;
+  logic [7:0]                                  port_row;
+  logic                                        port_write;
+  logic [ROW_BITS-1:0]                         port_data;
+  logic [1:0]                                  port_read;
+
+  // clearing after reset
+  // every bank writes zero to one row per cycle for 256 cycles after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_row <= '0;
+      init_done <= 1'b0;
+    end else if (!init_done) begin
+      clear_row <= clear_row + 1'b1;
+      if (clear_row == 8'hFF)
+        init_done <= 1'b1;
+    end
+  end
+
+  // the lanes' checks start once the clearing has ended and its counter has wrapped to zero
+  assign checks_armed = init_done & (clear_row == 8'h00);
+
+  // lanes
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    lofa_search_lane #(
+      .RESULT_BITS   (RESULT_BITS),
+      .ENDPOINT_BITS (ENDPOINT_BITS)
+    ) u_lane (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .test_enable      (test_enable),
+      .checks_armed     (checks_armed),
+      .req_valid        (srch_req_valid[lane]),
+      .req_kind         (srch_req_kind[lane]),
+      .req_tag          (srch_req_tag[lane*TAG_BITS +: TAG_BITS]),
+      .req_key          (srch_req_key[lane*KEY_BITS +: KEY_BITS]),
+      .req_flood        (srch_req_flood[lane*EP_ID_BITS +: EP_ID_BITS]),
+      .req_src_kind     (srch_req_src_kind[lane]),
+      .req_src_addr     (srch_req_src_addr[lane*ADDR_BITS +: ADDR_BITS]),
+      .req_credit       (srch_req_credit[lane]),
+      .rsp_valid        (srch_rsp_valid[lane]),
+      .rsp_kind         (srch_rsp_kind[lane]),
+      .rsp_tag          (srch_rsp_tag[lane*TAG_BITS +: TAG_BITS]),
+      .rsp_hit          (srch_rsp_hit[lane]),
+      .rsp_drop         (srch_rsp_drop[lane]),
+      .rsp_ep_id        (srch_rsp_ep_id[lane*EP_ID_BITS +: EP_ID_BITS]),
+      .rsp_ep_kind      (srch_rsp_ep_kind[lane]),
+      .rsp_ep_addr      (srch_rsp_ep_addr[lane*ADDR_BITS +: ADDR_BITS]),
+      .rsp_ep_nexthop   (srch_rsp_ep_nexthop[lane*MAC_BITS +: MAC_BITS]),
+      .sa_valid         (sa_valid[lane]),
+      .sa_event         (sa_event[lane*2 +: 2]),
+      .sa_key           (sa_key[lane*KEY_BITS +: KEY_BITS]),
+      .sa_src_kind      (sa_src_kind[lane]),
+      .sa_src_addr      (sa_src_addr[lane*ADDR_BITS +: ADDR_BITS]),
+      .sa_bank          (sa_bank[lane*4 +: 4]),
+      .sa_row           (sa_row[lane*8 +: 8]),
+      .bank_request     (bank_request[lane]),
+      .bank_granted     (bank_granted[lane]),
+      .bank_row         (bank_row[lane]),
+      .bank_key         (bank_key[lane]),
+      .bank_hit         (mac_hit),
+      .bank_result      (mac_result),
+      .endpoint_request (endpoint_request[lane]),
+      .endpoint_id      (endpoint_id[lane]),
+      .endpoint_served  (endpoint_served[lane]),
+      .endpoint_data    (endpoint_data)
+    );
+  end
+
+  // MAC banks, way 0 in banks 0 to 7 and way 1 in banks 8 to 15
+  for (genvar bank = 0; bank < MAC_BANKS; bank++) begin : g_mac
+    localparam int WAY = bank / WAY_BANKS;
+    localparam int INDEX = bank % WAY_BANKS;
+
+    logic [LANES-1:0]                  request;
+    logic [LANES-1:0][7:0]             lane_row;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_port
+      assign request[lane] = bank_request[lane][WAY][INDEX];
+      assign lane_row[lane] = bank_row[lane][WAY];
+    end
+
+    assign mac_writer_take[bank] = wr_grant & (wr_bank == 4'(bank));
+    assign mac_writer_force[bank] = writer_starved & (wr_bank == 4'(bank));
+
+    lofa_mac_bank #(
+      .RESULT_BITS (RESULT_BITS)
+    ) u_bank (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .init_done    (init_done),
+      .clear_row    (clear_row),
+      .request      (request),
+      .busy         (mac_busy[bank]),
+      .writer_take  (mac_writer_take[bank]),
+      .writer_force (mac_writer_force[bank]),
+      .grant_next   (mac_grant_next[bank]),
+      .lane_row     (lane_row),
+      .lane_key     (bank_key),
+      .writer_row   (writer_row),
+      .writer_write (writer_write),
+      .writer_data  (writer_data),
+      .hit          (mac_hit[WAY][INDEX]),
+      .result       (mac_result[WAY][INDEX]),
+      .writer_read  (mac_writer_read[bank]),
+      .read_data    (mac_read_data[bank])
+    );
+  end
+
+  // grants back to the lanes, registered next to each lane; a lane asks one bank per way, so an
+  // OR over the way will do
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_granted <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int way = 0; way < 2; way++) begin
+          logic granted;
+          granted = 1'b0;
+          for (int index = 0; index < WAY_BANKS; index++)
+            granted = granted | mac_grant_next[way * WAY_BANKS + index][lane];
+          bank_granted[lane][way] <= granted;
+        end
+      end
+    end
+  end
+
+  // table writer port
+  // the writer takes a bank cycle that no lane requests, or any cycle after STARVE_CYCLES refusals
+  assign writer_starved = wr_valid & init_done & (writer_wait >= 5'(STARVE_CYCLES));
+  assign wr_grant = writer_starved | (wr_valid & init_done & !mac_busy[wr_bank]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      writer_wait <= '0;
+    else if (wr_valid & !wr_grant)
+      writer_wait <= writer_wait + 1'b1;
+    else
+      writer_wait <= '0;
+  end
+
+  // the writer holds its operands until granted, so they are sampled every cycle
+  always_ff @(posedge clk) begin
+    writer_row <= wr_row;
+    writer_write <= wr_write;
+    writer_data <= wr_data & {ROW_BITS{init_done}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      wr_rdata_valid <= 1'b0;
+    else
+      wr_rdata_valid <= |mac_writer_read;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [ROW_BITS-1:0] row;
+    row = '0;
+    for (int bank = 0; bank < MAC_BANKS; bank++)
+      row = row | ({ROW_BITS{mac_writer_read[bank]}} & mac_read_data[bank]);
+    wr_rdata <= row;
+  end
+
+  // endpoint requests; lanes on one bank that ask for the same row are marked pairwise
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      ep_lane_row[i] = endpoint_id[i][7:0];
+      for (int j = 0; j < LANES; j++)
+        endpoint_same[i][j] = (endpoint_id[i][7:0] == endpoint_id[j][7:0]);
+      for (int k = 0; k < EP_BANKS; k++)
+        ep_bank_request[k][i] = endpoint_request[i] & (endpoint_id[i][EP_ID_BITS-1:8] == 2'(k));
+    end
+  end
+
+  for (genvar k = 0; k < EP_BANKS; k++) begin : g_endpoint
+    assign ep_port_take[k] = ep_grant & ep_mask[k];
+    assign ep_port_force[k] = port_starved & ep_mask[k];
+
+    lofa_endpoint_bank u_bank (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .init_done  (init_done),
+      .clear_row  (clear_row),
+      .request    (ep_bank_request[k]),
+      .lane_row   (ep_lane_row),
+      .same       (endpoint_same),
+      .busy       (ep_busy[k]),
+      .port_take  (ep_port_take[k]),
+      .port_force (ep_port_force[k]),
+      .served     (ep_served[k]),
+      .port_row   (port_row),
+      .port_write (port_write),
+      .port_data  (port_data),
+      .data       (ep_data[k])
+    );
+
+    assign endpoint_data[k] = ep_data[k][EP_VALID:EP_NEXTHOP_LSB];
+  end
+
+  always_comb begin
+    endpoint_served = '0;
+    for (int k = 0; k < EP_BANKS; k++)
+      endpoint_served = endpoint_served | ep_served[k];
+  end
+
+  // endpoint port
+  // the port takes a cycle in which none of its banks is requested, or any cycle after
+  // STARVE_CYCLES refusals
+  assign port_starved = ep_valid & init_done & (port_wait >= 5'(STARVE_CYCLES));
+  assign ep_grant = port_starved | (ep_valid & init_done & !(|(ep_busy & ep_mask)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      port_wait <= '0;
+    else if (ep_valid & !ep_grant)
+      port_wait <= port_wait + 1'b1;
+    else
+      port_wait <= '0;
+  end
+
+  always_ff @(posedge clk) begin
+    port_row <= ep_row;
+    port_write <= ep_write;
+    port_data <= ep_wdata & {ROW_BITS{init_done}};
+  end
+
+  // port reads land in the caller's registers in the cycle after the bank read
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      port_read <= '0;
+    else
+      port_read <= {port_read[0], ep_grant & !ep_write};
+  end
+
+  assign ep_rdata_valid = port_read[1];
+  assign ep_rdata = ep_data;
+
+
 endmodule

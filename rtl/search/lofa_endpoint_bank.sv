@@ -1,0 +1,97 @@
+module lofa_endpoint_bank
+  import lofa_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        init_done,
+  input  logic [7:0]                  clear_row,
+
+  // lane requests, with equal rows marked pairwise for combined reads
+  input  logic [LANES-1:0]            request,
+  input  logic [LANES-1:0][7:0]       lane_row,
+  input  logic [LANES-1:0][LANES-1:0] same,
+  output logic                        busy,
+  input  logic                        port_take,
+  input  logic                        port_force,
+  output logic [LANES-1:0]            served,
+
+  // port operands of last cycle's grant
+  input  logic [7:0]                  port_row,
+  input  logic                        port_write,
+  input  logic [ROW_BITS-1:0]         port_data,
+
+  // read data, valid only in the cycle after a read
+  output logic [ROW_BITS-1:0]         data
+);
+
+  logic [LANES-1:0] live;
+  logic [LANES-1:0] winner;
+  logic [LANES-1:0] served_next;
+  logic [7:0]       winner_row;
+  logic             lane_granted;
+  logic             port_granted;
+  logic [7:0]       granted_row;
+  logic             sram_enable;
+  logic             sram_write;
+  logic [7:0]       sram_address;
+
+  // arbitration
+  // a lane served last cycle still shows that request for one cycle, so it is masked
+  assign live = request & ~served;
+  assign busy = |live;
+
+  lofa_lru_arbiter #(
+    .WIDTH (LANES)
+  ) u_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (live),
+    .enable  (!port_force),
+    .grant   (winner)
+  );
+
+  // one read answers every lane asking for the winner's row
+  always_comb begin
+    winner_row = '0;
+    served_next = '0;
+    for (int i = 0; i < LANES; i++) begin
+      winner_row = winner_row | ({8{winner[i]}} & lane_row[i]);
+      served_next = served_next | ({LANES{winner[i]}} & same[i]);
+    end
+    served_next = served_next & live;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      served <= '0;
+      lane_granted <= 1'b0;
+      port_granted <= 1'b0;
+    end else begin
+      served <= served_next;
+      lane_granted <= |winner;
+      port_granted <= port_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    granted_row <= winner_row;
+  end
+
+  // bank access, clearing every row after reset
+  assign sram_enable = !init_done | lane_granted | port_granted;
+  assign sram_write = !init_done | (port_granted & port_write);
+  assign sram_address = !init_done ? clear_row : (port_granted ? port_row : granted_row);
+
+  lofa_sram_256x128 u_sram (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (port_data),
+    .read_data  (data)
+  );
+
+  // checks that hold from any state, so that a start before reset cannot trip them
+  a_lane_or_port: assert property (@(posedge clk) disable iff (!rst_n) !(port_take & (|winner)));
+
+endmodule

@@ -1,20 +1,114 @@
 {
   "top": "lofa_iwf",
-  "files": ["rtl/lofa_pkg.sv", "rtl/lofa_iwf.sv"],
+  "files": [
+    "rtl/lofa_pkg.sv",
+    "rtl/common/lofa_clock_gate.sv",
+    "rtl/common/lofa_reset_sync.sv",
+    "rtl/common/lofa_sram_256x128.sv",
+    "rtl/common/lofa_sram_256x64.sv",
+    "rtl/common/lofa_sync2.sv",
+    "rtl/lane/lofa_lane.sv",
+    "rtl/lane/lofa_lane_config.sv",
+    "rtl/lane/lofa_lane_fifo.sv",
+    "rtl/lane/lofa_lane_header.sv",
+    "rtl/lane/lofa_lane_lookup.sv",
+    "rtl/lane/lofa_lane_parser.sv",
+    "rtl/lane/lofa_lane_shifter.sv",
+    "rtl/slice/lofa_lane_counters.sv",
+    "rtl/slice/lofa_map.sv",
+    "rtl/slice/lofa_slice.sv",
+    "rtl/lofa_iwf.sv",
+    "rtl/search/lofa_endpoint_bank.sv",
+    "rtl/search/lofa_lru_arbiter.sv",
+    "rtl/search/lofa_mac_bank.sv",
+    "rtl/search/lofa_search.sv",
+    "rtl/search/lofa_search_lane.sv",
+    "rtl/top/lofa_aging.sv",
+    "rtl/top/lofa_config.sv",
+    "rtl/top/lofa_endpoint_port.sv",
+    "rtl/top/lofa_event_counter.sv",
+    "rtl/top/lofa_learn_queue.sv",
+    "rtl/top/lofa_reference.sv",
+    "rtl/top/lofa_reset_tree.sv",
+    "rtl/top/lofa_table_writer.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.7407, "target_ns": 0.7407},
-    {"port": "ref_clk", "period_ns": 6.4, "target_ns": 6.4}
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "ref_clk",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ref_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "lofa_iwf_tb", "files": ["tb/lofa_iwf_tb.sv"], "inc": [], "data": [], "seconds": 40,
-            "plusargs": ["+test=workload"]},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ref_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lofa_iwf_tb",
+    "files": [
+      "tb/lofa_iwf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/workload.hex",
+      "tests/cases/workload256.hex",
+      "tests/cases/one_endpoint.hex",
+      "tests/cases/frames.hex",
+      "tests/cases/backpressure.hex",
+      "tests/cases/config.hex",
+      "tests/cases/learning.hex",
+      "tests/cases/short.hex",
+      "tests/cases/reset.hex",
+      "tests/cases/reset_random.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=workload256",
+      "+test=one_endpoint",
+      "+test=frames",
+      "+test=backpressure",
+      "+test=config",
+      "+test=learning",
+      "+test=short",
+      "+test=reset",
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/lofa_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "lofa_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/lofa_iwf.mk", "sdc": ["constraints/lofa_iwf_func.sdc"]},
-  "goal": {"figure": "bench_lane_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/lofa_iwf.mk",
+    "sdc": [
+      "constraints/lofa_iwf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

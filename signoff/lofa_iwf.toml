@@ -6,8 +6,41 @@ synth = "build/lofa_iwf/synth/synth.v"
 def = "build/lofa_iwf/final/final.def"
 gds = "build/lofa_iwf/final/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/lofa_iwf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lofa_iwf_shift.sdc"]
+
 [[macro]]
 name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+[[macro]]
+name = "lofa_slice"
+lef = "build/lofa_slice/views/lofa_slice.lef"
+gds = "build/lofa_slice/final/final.gds"
+lib = { slow = "build/lofa_slice/views/lofa_slice_slow.lib", fast = "build/lofa_slice/views/lofa_slice_fast.lib", typical = "build/lofa_slice/views/lofa_slice_typical.lib" }
+
+# the locked budgets name the functional mode; the shift mode keeps the same delays on lane ports
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]

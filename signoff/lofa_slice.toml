@@ -6,5 +6,36 @@ synth = "build/lofa_slice/synth/synth.v"
 def = "build/lofa_slice/final/final.def"
 gds = "build/lofa_slice/final/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/lofa_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lofa_slice_shift.sdc"]
+
 [[macro]]
 name = "fakeram_256x64"
+
+[[timing.port]]
+name = "rx_*"
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "tx_*"
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# the slice's own port budgets, from the plan's split: 55% of the period outside on the top-facing ports
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

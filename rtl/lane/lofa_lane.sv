@@ -254,8 +254,21 @@ module lofa_lane
     .head_pop          (header_pop)
   );
 
+  // byte shifter stage 1 in front of the delay FIFO
+  logic                  word_valid;
+  logic                  word_eop;
+  logic [EMPTY_BITS-1:0] word_empty;
+  logic [BEAT_BITS-1:0]  word_data;
+  logic                  word_reserved;
+
   // delay FIFO
-  logic [5:0]            fifo_used;
+  // The FIFO holds 48 words rather than 32, because frames that grow and frames that shrink by
+  // 28 bytes make the backlog wander with their mix, on top of a whole PBB frame and the lookup
+  // time. At 32 words a lane keeps full rate only for frames of one kind.
+  localparam int FIFO_DEPTH = 48;
+
+  logic [6:0]            fifo_used;
+  logic                  fifo_leaving;
   logic                  read_valid;
   logic                  read_sop;
   logic                  read_eop;
@@ -264,15 +277,18 @@ module lofa_lane
   logic                  read_pbb;
   logic                  read_take;
 
-  lofa_lane_fifo u_fifo (
+  lofa_lane_fifo #(
+    .DEPTH (FIFO_DEPTH)
+  ) u_fifo (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
-    .write_valid   (write_valid),
-    .write_eop     (write_eop),
-    .write_empty   (write_empty),
-    .write_data    (beat_data),
+    .write_valid   (word_valid),
+    .write_eop     (word_eop),
+    .write_empty   (word_empty),
+    .write_data    (word_data),
     .used          (fifo_used),
+    .leaving       (fifo_leaving),
     .verdict_valid (verdict_valid),
     .verdict_drop  (verdict_drop),
     .verdict_pbb   (verdict_pbb),
@@ -318,6 +334,17 @@ module lofa_lane
   lofa_lane_shifter u_shifter (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .beat_take           (write_valid),
+    .beat_sop            (beat_sop),
+    .beat_eop            (write_eop),
+    .beat_empty          (write_empty),
+    .beat_data           (beat_data),
+    .beat_pbb            (frame_pbb),
+    .word_valid          (word_valid),
+    .word_eop            (word_eop),
+    .word_empty          (word_empty),
+    .word_data           (word_data),
+    .word_reserved       (word_reserved),
     .in_valid            (read_valid),
     .in_sop              (read_sop),
     .in_eop              (read_eop),
@@ -351,14 +378,17 @@ module lofa_lane
   );
 
   // receive flow control
-  // The ready register leaves room for the beat that may be taken in this cycle, and a frame
-  // may start only with a free slot and tag. The configuration lane starts no frame while a
-  // command is outstanding, which holds a second command back until the reply has left.
+  // The ready register leaves room for the beat that may be taken in this cycle, and counts the
+  // word that leaves the FIFO in this cycle as gone. A frame may start only with a free slot and
+  // tag. The configuration lane starts no frame while a command is outstanding, which holds a
+  // second command back until the reply has left.
   logic       in_frame;
   logic       in_frame_next;
   logic       config_sop;
   logic       config_hold;
   logic [6:0] beats_used;
+  logic [6:0] beats_held;
+  logic       space;
   logic [1:0] sops_pending;
   logic       sop_now;
   logic [4:0] slot_demand;
@@ -367,7 +397,9 @@ module lofa_lane
 
   assign in_frame_next = accept ? !rx_eop : in_frame;
   assign config_sop = accept && rx_sop && cfg_lane_en && rx_data[BEAT_BITS-1-8*12 -: 16] == ETHERTYPE_CONFIG;
-  assign beats_used = 7'(fifo_used) + 7'(in_valid) + 7'(beat_valid);
+  assign beats_used = 7'(fifo_used) + 7'(in_valid) + 7'(beat_valid) + 7'(word_reserved);
+  assign beats_held = beats_used + 7'(rx_ready);
+  assign space = beats_held < 7'(FIFO_DEPTH) || (fifo_leaving && beats_held == 7'(FIFO_DEPTH));
   assign sops_pending = 2'(in_valid && in_sop) + 2'(beat_valid && beat_sop);
   assign sop_now = rx_ready && !in_frame;
   assign slot_demand = 5'(slots_used) + 5'(sops_pending) + 5'(sop_now);
@@ -382,7 +414,7 @@ module lofa_lane
     end else begin
       in_frame <= in_frame_next;
       config_hold <= config_sop || (config_hold && !sent_reply);
-      rx_ready <= init_done && beats_used + 7'(rx_ready) < 7'd32
+      rx_ready <= init_done && space
                   && (in_frame_next || (room && !config_hold && !config_sop));
     end
   end

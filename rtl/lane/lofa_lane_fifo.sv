@@ -1,5 +1,8 @@
 module lofa_lane_fifo
   import lofa_pkg::*;
+#(
+  parameter int DEPTH = 48
+)
 (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -10,7 +13,8 @@ module lofa_lane_fifo
   input  logic                  write_eop,
   input  logic [EMPTY_BITS-1:0] write_empty,
   input  logic [BEAT_BITS-1:0]  write_data,
-  output logic [5:0]            used,
+  output logic [6:0]            used,
+  output logic                  leaving,
 
   // verdict of the frame at the read side
   input  logic                  verdict_valid,
@@ -28,11 +32,9 @@ module lofa_lane_fifo
   input  logic                  read_take
 );
 
-  localparam int DEPTH = 32;
   localparam int WORD_BITS = 1 + EMPTY_BITS + BEAT_BITS;
 
-  logic [5:0]           write_ptr;
-  logic [5:0]           read_ptr;
+  logic [DEPTH-1:0]     write_select;
   logic [DEPTH-1:0]     read_select;
   logic [WORD_BITS-1:0] write_word;
   logic [WORD_BITS-1:0] entry_read [DEPTH];
@@ -40,16 +42,15 @@ module lofa_lane_fifo
   logic [WORD_BITS-1:0] read_word;
 
   assign write_word = {write_eop, write_empty, write_data};
-  assign used = write_ptr - read_ptr;
 
-  // one clock gate per entry
+  // one clock gate per entry, selected by a one-hot write pointer
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic                 gated_clk;
     logic [WORD_BITS-1:0] word;
 
     lofa_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_valid && write_ptr[4:0] == 5'(i)),
+      .enable      (write_valid && write_select[i]),
       .test_enable (test_enable),
       .gated_clk   (gated_clk)
     );
@@ -86,17 +87,18 @@ module lofa_lane_fifo
   assign read = available && (in_frame || verdict_valid) && (discard || register_free);
   assign load = read && !discard;
   assign frame_done = read && beat_eop;
+  assign leaving = read;
 
   // non-empty flag kept in a register, off the read decision's path
   logic last_beat;
 
-  assign last_beat = used == 6'd1;
+  assign last_beat = used == 7'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       available <= 1'b0;
-      write_ptr <= '0;
-      read_ptr <= '0;
+      write_select <= DEPTH'(1);
+      used <= '0;
       read_select <= DEPTH'(1);
       in_frame <= 1'b0;
       dropping <= 1'b0;
@@ -104,10 +106,10 @@ module lofa_lane_fifo
       read_valid <= 1'b0;
     end else begin
       available <= write_valid || (available && !(read && last_beat));
+      used <= used + 7'(write_valid) - 7'(read);
       if (write_valid)
-        write_ptr <= write_ptr + 6'd1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       if (read) begin
-        read_ptr <= read_ptr + 6'd1;
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
         in_frame <= !beat_eop;
       end
@@ -118,6 +120,9 @@ module lofa_lane_fifo
       read_valid <= load || (read_valid && !read_take);
     end
   end
+
+  // the receive port's room rule keeps a write off a full FIFO unless a word leaves with it
+  assert property (@(posedge clk) disable iff (!rst_n) write_valid && used == 7'(DEPTH) |-> read);
 
   always_ff @(posedge clk) begin
     if (load) begin

@@ -33,13 +33,40 @@ module lofa_lane_header
     return {a ^ b ^ c, carry[14:0], carry[15]};
   endfunction
 
-  // stage 1, sampling vtep_ip once so that the header and its checksum agree
+  // vtep_ip and its share of the checksum are registered together, so that a header and its
+  // checksum always agree. The constant words 0x4500, 0x4000 and 0x4011 and the 15 owed by a
+  // length given less one make 0xC520.
+  logic [31:0] vtep_ip;
+  logic [31:0] vtep_level;
+  logic [16:0] vtep_plain;
+  logic [15:0] vtep_plus_one;
+  logic [15:0] vtep_sum;
+
+  assign vtep_level = csa(16'hC520, reg_vtep_ip[31:16], reg_vtep_ip[15:0]);
+  assign vtep_plain = {1'b0, vtep_level[31:16]} + {1'b0, vtep_level[15:0]};
+  assign vtep_plus_one = vtep_level[31:16] + vtep_level[15:0] + 16'd1;
+
+  always_ff @(posedge clk) begin
+    vtep_ip <= reg_vtep_ip;
+    vtep_sum <= vtep_plain[16] ? vtep_plus_one : vtep_plain[15:0];
+  end
+
+  // the remaining words reduced to two while the frame is released
+  logic [31:0] level1;
+  logic [31:0] level2;
+
+  assign level1 = csa({5'd0, build_length}, vtep_sum, build_ip[31:16]);
+  assign level2 = csa(level1[31:16], level1[15:0], build_ip[15:0]);
+
+  // stage 1
   logic                stage1_valid;
   logic [MAC_BITS-1:0] stage1_mac;
   logic [31:0]         stage1_ip;
   logic [SID_BITS-1:0] stage1_sid;
   logic [10:0]         stage1_length;
   logic [31:0]         stage1_vtep_ip;
+  logic [15:0]         stage1_sum_a;
+  logic [15:0]         stage1_sum_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -54,98 +81,46 @@ module lofa_lane_header
       stage1_ip <= build_ip;
       stage1_sid <= build_sid;
       stage1_length <= build_length;
-      stage1_vtep_ip <= reg_vtep_ip;
+      stage1_vtep_ip <= vtep_ip;
+      stage1_sum_a <= level2[31:16];
+      stage1_sum_b <= level2[15:0];
     end
   end
 
-  // the constant words 0x4500, 0x4000 and 0x4011 and the 15 owed by a length given less one make 0xC520
-  logic [31:0] level1_a;
-  logic [31:0] level1_b;
-  logic [31:0] level2;
-  logic [31:0] level3;
-
-  assign level1_a = csa({5'd0, stage1_length}, 16'hC520, stage1_vtep_ip[31:16]);
-  assign level1_b = csa(stage1_vtep_ip[15:0], stage1_ip[31:16], stage1_ip[15:0]);
-  assign level2 = csa(level1_a[31:16], level1_a[15:0], level1_b[31:16]);
-  assign level3 = csa(level2[31:16], level2[15:0], level1_b[15:0]);
-
-  // stage 2: sum candidates
-  logic                stage2_valid;
-  logic [MAC_BITS-1:0] stage2_mac;
-  logic [31:0]         stage2_ip;
-  logic [SID_BITS-1:0] stage2_sid;
-  logic [10:0]         stage2_total_length;
-  logic [10:0]         stage2_udp_length;
-  logic [31:0]         stage2_vtep_ip;
-  logic [15:0]         stage2_sum_a;
-  logic [15:0]         stage2_sum_b;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      stage2_valid <= 1'b0;
-    else
-      stage2_valid <= stage1_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage1_valid) begin
-      stage2_mac <= stage1_mac;
-      stage2_ip <= stage1_ip;
-      stage2_sid <= stage1_sid;
-      stage2_total_length <= stage1_length + 11'd15;
-      stage2_udp_length <= stage1_length - 11'd5;
-      stage2_vtep_ip <= stage1_vtep_ip;
-      stage2_sum_a <= level3[31:16];
-      stage2_sum_b <= level3[15:0];
-    end
-  end
-
-  // both end-around candidates are registered, and the pick lands with the entry's valid bit a cycle
-  // after the other fields, which keeps the adder's carry out of the queue's write path
+  // checksum, with both end-around candidates formed at once
   logic [16:0] sum_plain;
   logic [15:0] sum_plus_one;
-
-  assign sum_plain = {1'b0, stage2_sum_a} + {1'b0, stage2_sum_b};
-  assign sum_plus_one = stage2_sum_a + stage2_sum_b + 16'd1;
-
-  // stage 3: checksum
-  logic        stage3_valid;
-  logic        stage3_select;
-  logic [16:0] stage3_plain;
-  logic [15:0] stage3_plus_one;
   logic [15:0] checksum;
 
-  assign checksum = stage3_plain[16] ? ~stage3_plus_one : ~stage3_plain[15:0];
+  assign sum_plain = {1'b0, stage1_sum_a} + {1'b0, stage1_sum_b};
+  assign sum_plus_one = stage1_sum_a + stage1_sum_b + 16'd1;
+  assign checksum = sum_plain[16] ? ~sum_plus_one : ~sum_plain[15:0];
 
   // two-entry queue, where a pop moves only the read pointer to stay off the wide registers
-  localparam int FIELD_BITS = MAC_BITS + 32 + SID_BITS + 11 + 11 + 32;
+  localparam int FIELD_BITS = MAC_BITS + 32 + SID_BITS + 11 + 11 + 32 + 16;
 
   logic [FIELD_BITS-1:0] entry_fields [2];
-  logic [15:0]           entry_checksum [2];
   logic [1:0]            entry_valid;
   logic                  write_select;
   logic                  read_select;
 
   assign head_valid = entry_valid[read_select];
-  assign {head_mac, head_ip, head_sid, head_total_length, head_udp_length, head_vtep_ip} = entry_fields[read_select];
-  assign head_checksum = entry_checksum[read_select];
+  assign {head_mac, head_ip, head_sid, head_total_length, head_udp_length, head_vtep_ip, head_checksum}
+         = entry_fields[read_select];
 
   // room counts headers in flight, so the queue never overflows
-  assign build_ready = 3'(entry_valid[0]) + 3'(entry_valid[1])
-                       + 3'(stage1_valid) + 3'(stage2_valid) + 3'(stage3_valid) < 3'd2;
+  assign build_ready = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(stage1_valid) < 2'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage3_valid <= 1'b0;
       entry_valid <= '0;
       write_select <= 1'b0;
       read_select <= 1'b0;
     end else begin
-      stage3_valid <= stage2_valid;
-      if (stage2_valid)
+      if (stage1_valid) begin
+        entry_valid[write_select] <= 1'b1;
         write_select <= !write_select;
-      if (stage3_valid)
-        entry_valid[stage3_select] <= 1'b1;
+      end
       if (head_pop) begin
         entry_valid[read_select] <= 1'b0;
         read_select <= !read_select;
@@ -154,15 +129,9 @@ module lofa_lane_header
   end
 
   always_ff @(posedge clk) begin
-    if (stage2_valid) begin
-      entry_fields[write_select] <= {stage2_mac, stage2_ip, stage2_sid,
-                                     stage2_total_length, stage2_udp_length, stage2_vtep_ip};
-      stage3_select <= write_select;
-      stage3_plain <= sum_plain;
-      stage3_plus_one <= sum_plus_one;
-    end
-    if (stage3_valid)
-      entry_checksum[stage3_select] <= checksum;
+    if (stage1_valid)
+      entry_fields[write_select] <= {stage1_mac, stage1_ip, stage1_sid, stage1_length + 11'd15,
+                                     stage1_length - 11'd5, stage1_vtep_ip, checksum};
   end
 
 endmodule

@@ -218,6 +218,8 @@ module lofa_lane_lookup
   // release in order, taking a DA answer of this cycle directly
   logic [2:0] build_slot;
   logic       build_pbb;
+  logic       build_end_now;
+  logic       build_ended;
   logic       build_bypass;
   logic       build_hit;
   logic       build_long;
@@ -231,16 +233,20 @@ module lofa_lane_lookup
   assign build_pbb = tag_pbb[build_ptr[3:0]];
   assign build_bypass = response_da && srch_rsp_tag == build_ptr[3:0];
   assign build_hit = slot_hit[build_slot];
-  assign build_long = build_pbb && slot_long[build_slot];
+
+  // a PBB frame may be released in the cycle its end leaves the parser
+  assign build_end_now = frame_end && end_slot == build_slot;
+  assign build_ended = slot_end[build_slot] || build_end_now;
+  assign build_long = build_pbb && (build_end_now ? frame_long : slot_long[build_slot]);
   assign build_known = slot_da_done[build_slot] || build_bypass;
   assign build_endpoint_drop = build_bypass ? srch_rsp_drop || srch_rsp_ep_kind == build_pbb : slot_da_drop[build_slot];
   assign build_drop = build_long || !build_hit || build_endpoint_drop;
-  assign build_decide = build_ptr != da_ptr && (!build_pbb || slot_end[build_slot]) && (!build_hit || build_known);
+  assign build_decide = build_ptr != da_ptr && (!build_pbb || build_ended) && (!build_hit || build_known);
   assign build_fire = build_decide && (build_drop || build_ready);
 
   assign build_valid = build_fire && !build_drop;
   assign build_sid = slot_value[build_slot];
-  assign build_length = slot_length[build_slot];
+  assign build_length = build_end_now ? frame_length : slot_length[build_slot];
 
   always_comb begin
     if (!build_bypass)

@@ -4,7 +4,22 @@ module lofa_lane_shifter
   input  logic                  clk,
   input  logic                  rst_n,
 
-  // beats from the delay FIFO
+  // kept beats at the write stage
+  input  logic                  beat_take,
+  input  logic                  beat_sop,
+  input  logic                  beat_eop,
+  input  logic [EMPTY_BITS-1:0] beat_empty,
+  input  logic [BEAT_BITS-1:0]  beat_data,
+  input  logic                  beat_pbb,
+
+  // stripped words into the delay FIFO
+  output logic                  word_valid,
+  output logic                  word_eop,
+  output logic [EMPTY_BITS-1:0] word_empty,
+  output logic [BEAT_BITS-1:0]  word_data,
+  output logic                  word_reserved,
+
+  // stripped words from the delay FIFO
   input  logic                  in_valid,
   input  logic                  in_sop,
   input  logic                  in_eop,
@@ -49,92 +64,72 @@ module lofa_lane_shifter
   localparam int PBB_BITS = 8 * PBB_HEADER_BYTES;
   localparam int VXLAN_BITS = 8 * VXLAN_HEADER_BYTES;
 
-  // stage 1: strip the old header
+  // stage 1: strip the old header, in front of the delay FIFO
+  // Beat 0 only loads the carry here, where the receive port sets the pace, so the read side
+  // spends exactly one cycle on each beat that it sends and keeps up with the transmit port.
   // the carry holds bytes 22 to 63 of the last beat, of which a VXLAN frame uses the last 14
   logic [STRIP_CARRY_BITS-1:0] strip_carry;
   logic                        strip_pbb;
-  logic                        strip_full;
+  logic                        strip_open;
   logic                        strip_flush;
-  logic                        strip_first;
   logic [EMPTY_BITS-1:0]       strip_flush_empty;
 
-  logic                        stage1_valid;
-  logic                        stage1_sop;
-  logic                        stage1_eop;
-  logic [EMPTY_BITS-1:0]       stage1_empty;
-  logic [BEAT_BITS-1:0]        stage1_data;
-  logic                        stage1_pbb;
-  logic                        stage1_take;
-
-  logic                        stage1_free;
-  logic                        strip_fire;
+  logic                        strip_kind;
   logic                        strip_over;
-  logic                        strip_last;
-  logic                        take_pbb;
-  logic [BEAT_BITS-1:0]        strip_data;
-  logic [EMPTY_BITS-1:0]       strip_empty;
+  logic                        strip_end;
 
-  assign stage1_free = !stage1_valid || stage1_take;
-  assign strip_fire = stage1_free && (strip_flush || (strip_full && in_valid));
-  assign in_take = in_valid && (strip_full ? stage1_free : in_sop && (!strip_flush || stage1_free));
+  // the frame's kind, taken from the parser with beat 0
+  assign strip_kind = beat_sop ? beat_pbb : strip_pbb;
 
-  // the last beat's bytes run past the stripped beat
-  assign strip_over = strip_pbb ? in_empty < 6'd42 : in_empty < 6'd14;
-  assign strip_last = strip_flush || (in_eop && !strip_over);
-  assign take_pbb = strip_full ? strip_pbb : in_pbb;
+  // the last beat's bytes run past the stripped word
+  assign strip_over = strip_kind ? beat_empty < 6'd42 : beat_empty < 6'd14;
+  assign strip_end = beat_eop && !strip_over;
 
-  assign strip_data = strip_pbb ? {strip_carry, in_data[BEAT_BITS-1 -: PBB_BITS]}
-                                : {strip_carry[8*14-1:0], in_data[BEAT_BITS-1 -: VXLAN_BITS]};
+  // A flush falls in the cycle after an end beat, when the write stage holds nothing or the next
+  // frame's beat 0, which writes no word, so the FIFO takes one word a cycle at most.
+  assign word_valid = strip_flush || (beat_take && !beat_sop);
+  assign word_eop = strip_flush || strip_end;
+  assign word_data = strip_pbb ? {strip_carry, beat_data[BEAT_BITS-1 -: PBB_BITS]}
+                               : {strip_carry[8*14-1:0], beat_data[BEAT_BITS-1 -: VXLAN_BITS]};
 
   always_comb begin
     if (strip_flush)
-      strip_empty = strip_flush_empty;
-    else if (in_eop && !strip_over)
-      strip_empty = strip_pbb ? in_empty - 6'd42 : in_empty - 6'd14;
+      word_empty = strip_flush_empty;
+    else if (strip_end)
+      word_empty = strip_pbb ? beat_empty - 6'd42 : beat_empty - 6'd14;
     else
-      strip_empty = '0;
+      word_empty = '0;
   end
+
+  // An open frame has written one word fewer than it has taken beats, and its end may still write
+  // that word, so the receive port counts it as held.
+  assign word_reserved = strip_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      strip_full <= 1'b0;
+      strip_open <= 1'b0;
       strip_flush <= 1'b0;
-      strip_first <= 1'b0;
       strip_pbb <= 1'b0;
-      stage1_valid <= 1'b0;
     end else begin
-      if (in_take) begin
-        strip_full <= !in_eop;
-        strip_flush <= in_eop && (!strip_full || strip_over);
-      end else if (strip_fire) begin
-        strip_flush <= 1'b0;
-      end
-      if (in_take && !strip_full) begin
-        strip_first <= 1'b1;
-        strip_pbb <= in_pbb;
-      end else if (strip_fire) begin
-        strip_first <= 1'b0;
-      end
-      stage1_valid <= strip_fire || (stage1_valid && !stage1_take);
+      if (beat_take && beat_sop)
+        strip_open <= 1'b1;
+      else if (strip_flush || (beat_take && strip_end))
+        strip_open <= 1'b0;
+      strip_flush <= beat_take && beat_eop && (beat_sop || strip_over);
+      if (beat_take && beat_sop)
+        strip_pbb <= beat_pbb;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_take) begin
-      strip_carry <= in_data[STRIP_CARRY_BITS-1:0];
-      strip_flush_empty <= take_pbb ? in_empty + 6'd22 : in_empty + 6'd50;
-    end
-    if (strip_fire) begin
-      stage1_sop <= strip_first;
-      stage1_eop <= strip_last;
-      stage1_empty <= strip_empty;
-      stage1_data <= strip_data;
-      stage1_pbb <= strip_pbb;
+    if (beat_take) begin
+      strip_carry <= beat_data[STRIP_CARRY_BITS-1:0];
+      strip_flush_empty <= strip_kind ? beat_empty + 6'd22 : beat_empty + 6'd50;
     end
   end
 
-  // stage 2: insert the new header, registered in the transmit register
-  // the carry holds bytes 14 to 63 of the last stripped beat, of which a PBB frame uses the last 22
+  // stage 2: insert the new header behind the delay FIFO, registered in the transmit register
+  // the carry holds bytes 14 to 63 of the last stripped word, of which a PBB frame uses the last 22
   logic [INSERT_CARRY_BITS-1:0] insert_carry;
   logic                         insert_pbb;
   logic                         insert_flush;
@@ -153,28 +148,24 @@ module lofa_lane_shifter
 
   assign out_ready = !skid_valid;
   assign reply_go = reply_valid && !insert_in_frame;
-  assign stage1_take = stage1_valid && out_ready && !insert_flush && !reply_go && (!stage1_sop || header_valid);
+  assign in_take = in_valid && out_ready && !insert_flush && !reply_go && (!in_sop || header_valid);
   assign flush_fire = insert_flush && out_ready;
   assign reply_fire = reply_go && out_ready;
-  assign insert_fire = stage1_take || flush_fire || reply_fire;
-  assign header_pop = stage1_take && stage1_sop;
+  assign insert_fire = in_take || flush_fire || reply_fire;
+  assign header_pop = in_take && in_sop;
   assign reply_taken = reply_fire;
 
-  assign insert_over = stage1_pbb ? stage1_empty < 6'd50 : stage1_empty < 6'd22;
-  assign frame_sop = stage1_sop && !insert_flush;
-  assign frame_kind = insert_flush ? insert_pbb : stage1_pbb;
+  assign insert_over = in_pbb ? in_empty < 6'd50 : in_empty < 6'd22;
+  assign frame_sop = in_sop && !insert_flush;
+  assign frame_kind = insert_flush ? insert_pbb : in_pbb;
 
-  // flow hash over the inner C-DA, C-SA and EtherType
-  // Bytes past the end of a frame shorter than 36 bytes count as zero.
+  // flow hash over the inner C-DA, C-SA and EtherType, bytes past a short frame's end included
   logic [15:0] flow_hash;
-  logic [15:0] last_word;
-
-  assign last_word = stage1_data[BEAT_BITS-1-16*6 -: 16] & {{8{stage1_empty < 6'd52}}, {8{stage1_empty < 6'd51}}};
 
   always_comb begin
-    flow_hash = last_word;
-    for (int i = 0; i < 6; i++)
-      flow_hash = flow_hash ^ stage1_data[BEAT_BITS-1-16*i -: 16];
+    flow_hash = '0;
+    for (int i = 0; i < 7; i++)
+      flow_hash = flow_hash ^ in_data[BEAT_BITS-1-16*i -: 16];
   end
 
   // new headers
@@ -234,19 +225,19 @@ module lofa_lane_shifter
     if (reply_go)
       insert_data = reply_data;
     else if (frame_kind)
-      insert_data = {vxlan_lead, stage1_data[BEAT_BITS-1 -: BEAT_BITS-VXLAN_BITS]};
+      insert_data = {vxlan_lead, in_data[BEAT_BITS-1 -: BEAT_BITS-VXLAN_BITS]};
     else
-      insert_data = {pbb_lead, stage1_data[BEAT_BITS-1 -: BEAT_BITS-PBB_BITS]};
+      insert_data = {pbb_lead, in_data[BEAT_BITS-1 -: BEAT_BITS-PBB_BITS]};
   end
 
   assign insert_sop = reply_go || frame_sop;
-  assign insert_eop = reply_go || insert_flush || (stage1_eop && !insert_over);
+  assign insert_eop = reply_go || insert_flush || (in_eop && !insert_over);
 
   always_comb begin
     if (insert_flush)
       insert_empty = insert_flush_empty;
-    else if (!reply_go && stage1_eop && !insert_over)
-      insert_empty = stage1_pbb ? stage1_empty - 6'd50 : stage1_empty - 6'd22;
+    else if (!reply_go && in_eop && !insert_over)
+      insert_empty = in_pbb ? in_empty - 6'd50 : in_empty - 6'd22;
     else
       insert_empty = '0;
   end
@@ -257,21 +248,21 @@ module lofa_lane_shifter
       insert_in_frame <= 1'b0;
       insert_pbb <= 1'b0;
     end else begin
-      if (stage1_take) begin
-        insert_flush <= stage1_eop && insert_over;
-        insert_pbb <= stage1_pbb;
+      if (in_take) begin
+        insert_flush <= in_eop && insert_over;
+        insert_pbb <= in_pbb;
       end else if (flush_fire) begin
         insert_flush <= 1'b0;
       end
-      if (stage1_take || flush_fire)
+      if (in_take || flush_fire)
         insert_in_frame <= !insert_eop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage1_take) begin
-      insert_carry <= stage1_data[INSERT_CARRY_BITS-1:0];
-      insert_flush_empty <= stage1_pbb ? stage1_empty + 6'd14 : stage1_empty + 6'd42;
+    if (in_take) begin
+      insert_carry <= in_data[INSERT_CARRY_BITS-1:0];
+      insert_flush_empty <= in_pbb ? in_empty + 6'd14 : in_empty + 6'd42;
     end
   end
 

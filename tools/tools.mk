@@ -1,6 +1,10 @@
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
+# layout steps run in the router, which takes OpenROAD's command line and Tcl
+OPENROAD_EXE = laypnr
+export OPENROAD_EXE
+
 # synthesis
 SYNTH_TOOL = gatesyn
 SYNTH_THREADS ?= 4

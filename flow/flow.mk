@@ -1,0 +1,216 @@
+FLOW_DIR ?= flow
+FLOW_LEVELS ?= lofa_slice lofa_iwf
+FLOW_STAGES := floorplan scan power place stitch placed
+OPENROAD_EXE ?= openroad
+PICTURE_EXE ?= openroad
+NUM_CORES ?= 8
+
+ifndef DESIGN_NAME
+
+level_goals := $(FLOW_STAGES) views picture congestion early check-floorplan clean
+level_targets := $(foreach level,$(FLOW_LEVELS),$(addprefix $(level)-,$(level_goals)))
+
+.PHONY: placed pictures congestion early check-floorplan check-floorplan-bad $(level_targets)
+
+$(level_targets):
+	@$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk DESIGN_NAME=$(firstword $(subst -, ,$@)) \
+	  $(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
+
+placed: $(addsuffix -placed,$(FLOW_LEVELS))
+pictures: $(addsuffix -picture,$(FLOW_LEVELS))
+congestion: $(addsuffix -congestion,$(FLOW_LEVELS))
+early: $(addsuffix -early,$(FLOW_LEVELS))
+check-floorplan: $(addsuffix -check-floorplan,$(FLOW_LEVELS))
+
+# the check must refuse this small layout, and say why
+check-floorplan-bad:
+	@mkdir -p build
+	@python3 scripts/check_floorplan.py --level lofa_slice --def tests/cases/floorplan_bad.def \
+	  --scan-def tests/cases/floorplan_bad.def --lef tests/cases/floorplan_bad.lef \
+	  --settings tests/cases/floorplan_bad.json > build/floorplan_bad.txt; status=$$?; cat build/floorplan_bad.txt; \
+	  if [ $$status -ne 1 ]; then echo "check_floorplan.py ended with $$status on the bad case, not 1"; exit 1; fi
+	@for rule in orientation pin_side utilization halo chains layers; do \
+	  grep -q "^FAIL $$rule" build/floorplan_bad.txt || { echo "check_floorplan.py passed $$rule on the bad case"; exit 1; }; \
+	done
+	@echo "check_floorplan.py refused the bad case on every rule"
+
+else
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include $(FLOW_DIR)/asap7.mk
+include $(FLOW_DIR)/block.mk
+include $(FLOW_DIR)/$(DESIGN_NAME).mk
+
+BUILD_DIR ?= build/$(DESIGN_NAME)
+SYNTH_NETLIST ?= build/$(DESIGN_NAME)/synth/synth.v
+SDC_FILE ?= constraints/$(DESIGN_NAME)_func.sdc
+SCAN_SWAP_TCL ?= $(FLOW_DIR)/scan_swap.tcl
+SCAN_STITCH_TCL ?= $(FLOW_DIR)/scan_stitch.tcl
+FLOW_HOOKS ?=
+hook = $(if $(FLOW_HOOKS),$(wildcard $(FLOW_HOOKS)/$(1).tcl))
+CORNERS ?= slow fast
+VIEW_CORNERS ?= slow typical fast
+ADDITIONAL_LEFS = $(MACRO_LEFS)
+
+export DESIGN_NAME FLOW_DIR FLOW_HOOKS NUM_CORES PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS PLACE_SITE TAP_CELL_NAME \
+  MAKE_TRACKS SET_RC_TCL SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS SYNTH_NETLIST SDC_FILE \
+  SCAN_SWAP_TCL SCAN_STITCH_TCL CORNERS \
+  $(FLOORPLAN_VARS) $(POWER_VARS) $(PLACE_VARS) $(REPAIR_VARS)
+
+SDC_DEPENDS ?= $(SDC_FILE) $(wildcard constraints/$(DESIGN_NAME)_ports.sdc)
+COMMON_INPUTS = $(FLOW_DIR)/load.tcl $(SDC_DEPENDS) $(BLOCK_VIEWS)
+COMMON_SETTINGS = $(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS \
+  CORNERS,$(name)=$($(name)))
+
+# stamps
+# a stage is redone when the content of what it reads changes, never for a date; the stamp is
+# rewritten only when the hash of its inputs and settings moves
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(1) stage, $(2) script, $(3) database read
+define run_stage
+	@rm -f $(BUILD_DIR)/$(1)/$(1).odb $(BUILD_DIR)/$(1)/$(1).def
+	@echo "$(DESIGN_NAME): $(1)"
+	@STAGE=$(1) STAGE_DIR=$(BUILD_DIR)/$(1) FREE_SCAN_ENABLE=1 $(if $(3),LOAD_DB=$(3)) /usr/bin/time -f "%e s, %M kB" -o $(BUILD_DIR)/$(1)/time.txt \
+	  $(OPENROAD_EXE) -no_init -exit $(2) > $(BUILD_DIR)/$(1)/$(1).log 2>&1 \
+	  || { tail -n 30 $(BUILD_DIR)/$(1)/$(1).log; echo "$(DESIGN_NAME): $(1) failed, see $(BUILD_DIR)/$(1)/$(1).log"; exit 1; }
+	@echo "$(DESIGN_NAME): $(1) done in $$(cat $(BUILD_DIR)/$(1)/time.txt)"
+endef
+
+.PHONY: FORCE $(FLOW_STAGES) views picture congestion early check-floorplan clean
+FORCE:
+
+floorplan: $(BUILD_DIR)/floorplan/floorplan.odb
+scan: $(BUILD_DIR)/scan/scan.odb
+power: $(BUILD_DIR)/power/power.odb
+place: $(BUILD_DIR)/place/place.odb
+stitch: $(BUILD_DIR)/stitch/stitch.odb
+placed: $(BUILD_DIR)/placed/placed.odb
+
+# the top's floorplan needs the slice's views
+ifneq ($(DESIGN_NAME),lofa_slice)
+build/lofa_slice/views/views.done: FORCE
+	@$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk DESIGN_NAME=lofa_slice BUILD_DIR=build/lofa_slice \
+	  SYNTH_NETLIST=build/lofa_slice/synth/synth.v SDC_FILE=constraints/lofa_slice_func.sdc views
+endif
+
+# floorplan
+$(BUILD_DIR)/floorplan/inputs.sha: FORCE $(FLOORPLAN_DEPENDS)
+	$(call stamp,$(SYNTH_NETLIST) $(COMMON_INPUTS) $(FLOW_DIR)/$(FLOORPLAN_TCL) $(call hook,floorplan) $(FLOORPLAN_DEPENDS),\
+	  $(COMMON_SETTINGS) $(foreach name,$(FLOORPLAN_VARS),$(name)=$($(name))))
+
+$(BUILD_DIR)/floorplan/floorplan.odb: $(BUILD_DIR)/floorplan/inputs.sha
+	$(call run_stage,floorplan,$(FLOW_DIR)/$(FLOORPLAN_TCL))
+
+# scan flop swap
+$(BUILD_DIR)/scan/inputs.sha: FORCE | $(BUILD_DIR)/floorplan/floorplan.odb
+	$(call stamp,$(BUILD_DIR)/floorplan/floorplan.odb $(COMMON_INPUTS) $(FLOW_DIR)/scan.tcl $(call hook,scan) $(SCAN_SWAP_TCL) \
+	  $(dir $(SYNTH_NETLIST))synchronizers.txt,\
+	  $(COMMON_SETTINGS))
+
+$(BUILD_DIR)/scan/scan.odb: $(BUILD_DIR)/scan/inputs.sha
+	$(call run_stage,scan,$(FLOW_DIR)/scan.tcl,$(BUILD_DIR)/floorplan/floorplan.odb)
+
+# power grid
+$(BUILD_DIR)/power/inputs.sha: FORCE | $(BUILD_DIR)/scan/scan.odb
+	$(call stamp,$(BUILD_DIR)/scan/scan.odb $(COMMON_INPUTS) $(FLOW_DIR)/$(PDN_TCL) $(call hook,power),\
+	  $(COMMON_SETTINGS) $(foreach name,$(POWER_VARS),$(name)=$($(name))))
+
+$(BUILD_DIR)/power/power.odb: $(BUILD_DIR)/power/inputs.sha
+	$(call run_stage,power,$(FLOW_DIR)/$(PDN_TCL),$(BUILD_DIR)/scan/scan.odb)
+
+# global placement
+$(BUILD_DIR)/place/inputs.sha: FORCE | $(BUILD_DIR)/power/power.odb
+	$(call stamp,$(BUILD_DIR)/power/power.odb $(COMMON_INPUTS) $(FLOW_DIR)/place.tcl $(call hook,place),\
+	  $(COMMON_SETTINGS) $(foreach name,$(PLACE_VARS),$(name)=$($(name))))
+
+$(BUILD_DIR)/place/place.odb: $(BUILD_DIR)/place/inputs.sha
+	$(call run_stage,place,$(FLOW_DIR)/place.tcl,$(BUILD_DIR)/power/power.odb)
+
+# scan stitch
+$(BUILD_DIR)/stitch/inputs.sha: FORCE | $(BUILD_DIR)/place/place.odb
+	$(call stamp,$(BUILD_DIR)/place/place.odb $(COMMON_INPUTS) $(FLOW_DIR)/stitch.tcl $(call hook,stitch) $(SCAN_STITCH_TCL),\
+	  $(COMMON_SETTINGS))
+
+$(BUILD_DIR)/stitch/stitch.odb: $(BUILD_DIR)/stitch/inputs.sha
+	$(call run_stage,stitch,$(FLOW_DIR)/stitch.tcl,$(BUILD_DIR)/place/place.odb)
+
+# detailed placement with repair
+$(BUILD_DIR)/placed/inputs.sha: FORCE | $(BUILD_DIR)/stitch/stitch.odb
+	$(call stamp,$(BUILD_DIR)/stitch/stitch.odb $(COMMON_INPUTS) $(FLOW_DIR)/repair.tcl $(call hook,placed),\
+	  $(COMMON_SETTINGS) $(foreach name,$(PLACE_VARS) $(REPAIR_VARS),$(name)=$($(name))))
+
+$(BUILD_DIR)/placed/placed.odb: $(BUILD_DIR)/placed/inputs.sha
+	$(call run_stage,placed,$(FLOW_DIR)/repair.tcl,$(BUILD_DIR)/stitch/stitch.odb)
+
+# abstract views
+# one session a corner, from constraints without port drivers, so that no view takes the clock port's
+# driver into its arcs nor another corner's clock-to-output
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+views: $(VIEWS_DIR)/views.done
+
+$(VIEWS_DIR)/inputs.sha: FORCE | $(BUILD_DIR)/placed/placed.odb
+	$(call stamp,$(BUILD_DIR)/placed/placed.odb $(COMMON_INPUTS) $(FLOW_DIR)/views.tcl $(call hook,views),$(COMMON_SETTINGS) $(VIEW_CORNERS) $(foreach name,$(PLACE_VARS),$(name)=$($(name))))
+
+$(VIEWS_DIR)/views.done: $(VIEWS_DIR)/inputs.sha
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "$(DESIGN_NAME): views, $$corner"; \
+	  STAGE=views STAGE_DIR=$(VIEWS_DIR) LOAD_DB=$(BUILD_DIR)/placed/placed.odb NO_PORT_DRIVERS=1 CORNERS=$$corner \
+	    /usr/bin/time -f "%e s, %M kB" -o $(VIEWS_DIR)/time_$$corner.txt \
+	    $(OPENROAD_EXE) -no_init -exit $(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -n 30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(VIEW_FILES) > /dev/null
+	@touch $@
+
+# picture of the placed layout, and a map of its routing congestion
+PICTURE_ENV = LEF_FILES="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" DEF_FILE=$(BUILD_DIR)/placed/placed.def QT_QPA_PLATFORM=offscreen \
+  MAKE_TRACKS=$(MAKE_TRACKS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+IMAGE_RESOLUTION ?= 0.1
+
+PICTURE_FILE ?= runs/$(DESIGN_NAME)_placed.png
+
+picture: $(PICTURE_FILE)
+
+$(PICTURE_FILE): $(BUILD_DIR)/placed/placed.def scripts/picture.tcl scripts/shrink_png.py
+	$(PICTURE_ENV) IMAGE_FILE=$(BUILD_DIR)/placed/placed_full.png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	  $(PICTURE_EXE) -no_init -no_splash -exit scripts/picture.tcl > $(BUILD_DIR)/placed/picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/placed/picture.log; exit 1; }
+	python3 scripts/shrink_png.py $(BUILD_DIR)/placed/placed_full.png $@ --factor $(PICTURE_SHRINK)
+
+congestion: $(BUILD_DIR)/placed/congestion.csv scripts/congestion.py
+	python3 scripts/congestion.py $< --blocks $<.blocks --png $(BUILD_DIR)/placed/congestion.png
+
+$(BUILD_DIR)/placed/congestion.csv: $(BUILD_DIR)/placed/placed.def scripts/picture.tcl
+	$(PICTURE_ENV) HEATMAP_FILE=$@ $(PICTURE_EXE) -no_init -no_splash -exit scripts/picture.tcl \
+	  > $(BUILD_DIR)/placed/congestion.log 2>&1 || { tail -n 20 $(BUILD_DIR)/placed/congestion.log; exit 1; }
+
+$(BUILD_DIR)/placed/placed.def: $(BUILD_DIR)/placed/placed.odb
+
+# constraints and taps on the placed layout
+early: $(BUILD_DIR)/placed/placed.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $< --out $(BUILD_DIR)/early
+
+# placed design and settings against the floorplan and scan targets
+CHECK_VARS = CORE_UTILIZATION MACRO_ROWS_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER BLOCK_STRIP BLOCK_CHANNEL BLOCK_MARGIN
+
+check-floorplan: $(BUILD_DIR)/placed/placed.def
+	@mkdir -p $(BUILD_DIR)/check
+	@echo '{$(foreach name,$(CHECK_VARS),"$(name)": "$(strip $($(name)))",) "DESIGN_NAME": "$(DESIGN_NAME)"}' \
+	  > $(BUILD_DIR)/check/settings.json
+	python3 scripts/check_floorplan.py --level $(DESIGN_NAME) --def $< --scan-def $(BUILD_DIR)/scan/scan.def \
+	  --settings $(BUILD_DIR)/check/settings.json $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),--lef $(lef))
+
+clean:
+	rm -rf $(foreach stage,$(FLOW_STAGES),$(BUILD_DIR)/$(stage)) $(VIEWS_DIR) $(BUILD_DIR)/early $(BUILD_DIR)/check
+
+endif

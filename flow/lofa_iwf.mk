@@ -1,0 +1,37 @@
+SLICE_VIEWS_DIR ?= build/lofa_slice/views
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE_VIEWS_DIR)/lofa_slice.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+BLOCK_LIBS = $(SLICE_VIEWS_DIR)/lofa_slice_$(1).lib
+BLOCK_VIEWS = $(SLICE_VIEWS_DIR)/lofa_slice.lef $(foreach corner,slow typical fast,$(call BLOCK_LIBS,$(corner)))
+
+# floorplan
+MACRO_ROWS_HALO = 2
+MACRO_PAIR_CHANNEL = 20
+TAP_DISTANCE = 25
+IO_PLACER_H = M4
+IO_PLACER_V = M5
+FLOORPLAN_TCL = floorplan_top.tcl
+FLOORPLAN_DEPENDS = $(SLICE_VIEWS_DIR)/views.done
+FLOORPLAN_VARS = MACRO_ROWS_HALO MACRO_PAIR_CHANNEL TAP_DISTANCE IO_PLACER_H IO_PLACER_V \
+  BLOCK_MARGIN BLOCK_CHANNEL BLOCK_STRIP
+
+# power grid
+PDN_TCL = power_top.tcl
+POWER_VARS =
+
+# placement
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+PLACE_DENSITY = 0.55
+PLACE_VARS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# detailed placement and repair
+# 110 ps less 28% is B0's 80 ps on data nets
+SLEW_MARGIN = 28
+CAP_MARGIN = 0
+SETUP_SLACK_MARGIN = 0
+HOLD_SLACK_MARGIN = 10
+REPAIR_VARS = SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+
+# picture, at 0.1 um a pixel shrunk by this factor
+PICTURE_SHRINK = 8

@@ -1,0 +1,10 @@
+source $::env(FLOW_DIR)/load.tcl
+
+set corner $::env(CORNERS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
+}
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $out/$::env(DESIGN_NAME)_$corner.lib

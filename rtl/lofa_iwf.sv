@@ -29,23 +29,27 @@ module lofa_iwf
   localparam int COUNT_BITS = $clog2(LANES + 1);
 
   // core reset, one copy per destination, every copy at the same depth
-  localparam int RESET_SEARCH = SLICES;
-  localparam int RESET_REFERENCE = SLICES + 1;
-  localparam int RESET_CONFIG = SLICES + 2;
-  localparam int RESET_ENDPOINT = SLICES + 3;
-  localparam int RESET_QUEUE = SLICES + 4;
-  localparam int RESET_AGING = SLICES + 5;
-  localparam int RESET_WRITER = SLICES + 6;
-  localparam int RESET_COPIES = SLICES + 7;
+  localparam int RESET_SEARCH = 0;
+  localparam int RESET_REFERENCE = 1;
+  localparam int RESET_CONFIG = 2;
+  localparam int RESET_ENDPOINT = 3;
+  localparam int RESET_QUEUE = 4;
+  localparam int RESET_AGING = 5;
+  localparam int RESET_WRITER = 6;
+  localparam int RESET_COPIES = 7;
 
   logic [RESET_COPIES-1:0] reset_n;
+  logic [SLICES-1:0]       slice_reset_n;
 
+  // slices register their reset once more, so their copies leave one stage earlier
   lofa_reset_tree #(
-    .COPIES (RESET_COPIES)
+    .COPIES       (RESET_COPIES),
+    .EARLY_COPIES (SLICES)
   ) u_reset_tree (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .rst_n_out (reset_n)
+    .clk         (clk),
+    .rst_n_in    (rst_n),
+    .rst_n_out   (reset_n),
+    .rst_n_early (slice_reset_n)
   );
 
   // reference tick
@@ -101,7 +105,7 @@ module lofa_iwf
   // slices
   lofa_slice u_slice0 (
     .clk                 (clk),
-    .rst_n               (reset_n[0]),
+    .rst_n               (slice_reset_n[0]),
     .cfg_lane_en         (1'b1),
     .rx_valid            (rx_valid[0 +: LANES_PER_SLICE]),
     .rx_sop              (rx_sop[0 +: LANES_PER_SLICE]),
@@ -156,7 +160,7 @@ module lofa_iwf
 
   lofa_slice u_slice1 (
     .clk                 (clk),
-    .rst_n               (reset_n[1]),
+    .rst_n               (slice_reset_n[1]),
     .cfg_lane_en         (1'b0),
     .rx_valid            (rx_valid[LANES_PER_SLICE +: LANES_PER_SLICE]),
     .rx_sop              (rx_sop[LANES_PER_SLICE +: LANES_PER_SLICE]),
@@ -211,7 +215,7 @@ module lofa_iwf
 
   lofa_slice u_slice2 (
     .clk                 (clk),
-    .rst_n               (reset_n[2]),
+    .rst_n               (slice_reset_n[2]),
     .cfg_lane_en         (1'b0),
     .rx_valid            (rx_valid[2*LANES_PER_SLICE +: LANES_PER_SLICE]),
     .rx_sop              (rx_sop[2*LANES_PER_SLICE +: LANES_PER_SLICE]),
@@ -266,7 +270,7 @@ module lofa_iwf
 
   lofa_slice u_slice3 (
     .clk                 (clk),
-    .rst_n               (reset_n[3]),
+    .rst_n               (slice_reset_n[3]),
     .cfg_lane_en         (1'b0),
     .rx_valid            (rx_valid[3*LANES_PER_SLICE +: LANES_PER_SLICE]),
     .rx_sop              (rx_sop[3*LANES_PER_SLICE +: LANES_PER_SLICE]),

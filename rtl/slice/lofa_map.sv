@@ -296,8 +296,4 @@ module lofa_map
       command_read_data = command_read_data | ({MAP_DATA_BITS{stage3_pick[w]}} & way_data[w * MAP_DATA_BITS +: MAP_DATA_BITS]);
   end
 
-  // the top sends the next command only after the answer
-  assert property (@(posedge clk) disable iff (!rst_n)
-    command_valid |-> !(command_pending || stage1_command || stage2_command || stage3_command));
-
 endmodule

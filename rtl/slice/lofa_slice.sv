@@ -67,6 +67,13 @@ module lofa_slice
   output logic [SLICE_SCAN_CHAINS-1:0]          scan_out
 );
 
+
+  // the reset lands in a register here, one stage after the top's own copies leave theirs
+  logic reset_n;
+
+  always_ff @(posedge clk)
+    reset_n <= rst_n;
+
   // lane side of the top ports
   logic [LANES_PER_SLICE-1:0]            lane_srch_req_valid;
   logic [LANES_PER_SLICE-1:0]            lane_srch_req_kind;
@@ -85,7 +92,7 @@ module lofa_slice
 
   // search requests leave from registers
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       srch_req_valid <= '0;
     else
       srch_req_valid <= lane_srch_req_valid;
@@ -113,7 +120,7 @@ module lofa_slice
   logic [LANES_PER_SLICE*MAC_BITS-1:0]   srch_rsp_ep_nexthop_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       srch_req_credit_q <= '0;
       srch_rsp_valid_q <= '0;
     end else begin
@@ -135,7 +142,7 @@ module lofa_slice
 
   // configuration commands from lane 0
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       cfg_req_valid <= 1'b0;
     else
       cfg_req_valid <= lane_cfg_req_valid[0];
@@ -154,7 +161,7 @@ module lofa_slice
   logic [ROW_BITS-1:0] cfg_rsp_data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       cfg_rsp_valid_q <= 1'b0;
     else
       cfg_rsp_valid_q <= cfg_rsp_valid;
@@ -173,7 +180,7 @@ module lofa_slice
   logic [MAP_DATA_BITS-1:0] map_wr_data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       map_wr_valid_q <= 1'b0;
     else
       map_wr_valid_q <= map_wr_valid;
@@ -204,7 +211,7 @@ module lofa_slice
 
   lofa_map u_map (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .init_done         (init_done),
     .lookup_valid      (map_req_valid),
     .lookup_table      (map_req_table),
@@ -236,7 +243,7 @@ module lofa_slice
   assign register_write = command_start && !map_wr_read_q && map_wr_target_q == SLICE_REG && register_index_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       vtep_ip <= '0;
       router_mac <= '0;
       local_bmac <= '0;
@@ -258,7 +265,7 @@ module lofa_slice
   for (genvar l = 0; l < LANES_PER_SLICE; l++) begin : g_lane
     lofa_lane u_lane (
       .clk                 (clk),
-      .rst_n               (rst_n),
+      .rst_n               (reset_n),
       .init_done           (init_done),
       .cfg_lane_en         (l == 0 ? cfg_lane_en : 1'b0),
       .rx_valid            (rx_valid[l]),
@@ -317,7 +324,7 @@ module lofa_slice
 
     lofa_lane_counters u_counters (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (reset_n),
       .count_event (count_event[l * 8 +: 8]),
       .select      (map_wr_index_q[2:0]),
       .count       (lane_count[l * 32 +: 32])
@@ -360,7 +367,7 @@ module lofa_slice
 
   // answer to the top
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       map_rd_valid <= 1'b0;
     else
       map_rd_valid <= command_done;

@@ -6,4 +6,7 @@ create_clock -name ref_clk -period 6400 [get_ports ref_clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# outside share of the period on scan ports
+set scan_share 0.05
+
 source [file join [file dirname [info script]] lofa_iwf_ports.sdc]

@@ -29,7 +29,6 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -54,7 +53,8 @@ set_output_delay {*}$outside -min 0 $tx_outputs
 set_input_delay {*}$outside -max 370 [get_ports tx_ready*]
 set_input_delay {*}$outside -min 0 [get_ports tx_ready*]
 
-# scan, 40% of the period outside in every mode
+# scan, 40% of the period outside in shift; in operation the chains hold still and scan_out is not sampled, so
+# the ports keep a token 5% outside and the rest of the period inside, rather than an exception
 # chain 35 holds the reference domain's registers, so its ports count from ref_clk
 set core_scan_in {}
 set core_scan_out {}
@@ -62,7 +62,7 @@ for {set chain 0} {$chain < 35} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set scan_budget [expr {0.4 * $period}]
+set scan_budget [expr {$scan_share * $period}]
 set scan_inputs [get_ports [concat scan_en $core_scan_in]]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
@@ -70,7 +70,7 @@ set_output_delay {*}$outside -max $scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 
 set reference_outside [at_mean_arrival ref_clk]
-set reference_budget [expr {0.4 * [get_property [get_clocks ref_clk] period]}]
+set reference_budget [expr {$scan_share * [get_property [get_clocks ref_clk] period]}]
 set_input_delay {*}$reference_outside -max $reference_budget [get_ports {scan_in[35]}]
 set_input_delay {*}$reference_outside -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$reference_outside -max $reference_budget [get_ports {scan_out[35]}]

@@ -19,7 +19,6 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 if {![info exists ::no_port_drivers]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

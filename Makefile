@@ -1,0 +1,28 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+LEVELS := lofa_slice lofa_iwf
+BUILD := build
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include model/murphi/model.mk
+
+.PHONY: help bench bench-slice lock ci signoff
+
+help:
+	@echo "make bench      testbench runs of both levels through the sign-off command"
+	@echo "make ci         the landing checks (README.rst, Testing)"
+	@echo "make signoff    every level from a clean checkout to GDS, then full sign-off"
+
+lock:
+	signoff lock
+
+bench:
+	signoff run signoff/lofa_iwf.toml --only lock,design,bench --out $(BUILD)/signoff/lofa_iwf.bench
+
+bench-slice:
+	signoff run signoff/lofa_slice.toml --only lock,design,bench --out $(BUILD)/signoff/lofa_slice.bench
+
+ci:
+	scripts/ci.sh

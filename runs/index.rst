@@ -1,0 +1,17 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner with 5%
+derates and 22 ps of setup uncertainty, ideal clocks at placement. Hold is the
+fast corner's worst slack. Overflow is global-route overflow after the
+placement step's estimate. Area is standard-cell area reported by the placer.
+
+=========================  =========  ===============  =========  ========  ===========  ========  ==========  ===========================
+Run                        Stage      WNS / TNS (ps)   Hold (ps)  Overflow  DRC          Area um2  Cells       Record
+=========================  =========  ===============  =========  ========  ===========  ========  ==========  ===========================
+slice, 2 lanes             synthesis  -98 / -5,192     n/a        n/a       n/a          26,166    105,476     slice-cell-count.rst
+slice, 1 lane              synthesis  -13 / -63        n/a        n/a       n/a          16,073    54,801      slice-cell-count.rst
+slice, 32-word FIFO        placed     -4.6 / -4.6      10.8       0         not routed   19,870    see record  slice-placement.rst
+top, first netlist         placed     -439 / -102,608  12.5       0         not routed   n/a       85,205      top-placement.rst
+slice, 48-word FIFO        placed     -4.3 / -4.3      see record 0         not routed   23,933    see record  slice-placement.rst
+=========================  =========  ===============  =========  ========  ===========  ========  ==========  ===========================

@@ -1,0 +1,62 @@
+#!/bin/bash
+# landing checks: testbench and mutants at both levels beside the full-size flow, then the placed levels'
+# early sign-off, equivalence and floorplan checks; every step runs, and any failure fails the whole
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log=build/ci
+mkdir -p $log
+failed=()
+
+run() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > $log/$name.log 2>&1; then
+    echo "pass  $name ($((SECONDS - start)) s)"
+  else
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log/$name.log:"
+    tail -n 25 $log/$name.log | sed 's/^/      /'
+    return 1
+  fi
+}
+
+# function checks of each level, beside the flow
+function_checks=lock,design,bench,mutants
+run lofa_iwf.function signoff run signoff/lofa_iwf.toml --only $function_checks -j 4 \
+  --out build/signoff/lofa_iwf.function &
+iwf_function=$!
+run lofa_slice.function signoff run signoff/lofa_slice.toml --only $function_checks -j 2 \
+  --out build/signoff/lofa_slice.function &
+slice_function=$!
+
+# the flow at full size, as far as it goes: the slice, its views, then the top
+flow_ok=1
+run lofa_slice.synth make synth-lofa_slice || flow_ok=0
+[ $flow_ok = 1 ] && { run lofa_slice.placed make lofa_slice-placed NUM_CORES=8 || flow_ok=0; }
+[ $flow_ok = 1 ] && { run lofa_iwf.synth make synth-lofa_iwf || flow_ok=0; }
+[ $flow_ok = 1 ] && { run lofa_iwf.placed make lofa_iwf-placed NUM_CORES=8 || flow_ok=0; }
+[ $flow_ok = 1 ] || failed+=(flow)
+
+# placed levels
+if [ $flow_ok = 1 ]; then
+  checks=(lofa_slice-early lofa_iwf-early eqcheck-lofa_slice eqcheck-lofa_iwf check-floorplan)
+  pids=()
+  for check in "${checks[@]}"; do
+    run $check make $check &
+    pids+=($!)
+  done
+  for index in "${!checks[@]}"; do
+    wait ${pids[$index]} || failed+=(${checks[$index]})
+  done
+fi
+run floorplan.bad make check-floorplan-bad || failed+=(floorplan.bad)
+
+wait $iwf_function || failed+=(lofa_iwf.function)
+wait $slice_function || failed+=(lofa_slice.function)
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "CI FAIL: ${failed[*]}"
+  exit 1
+fi
+echo "CI PASS"

@@ -83,8 +83,9 @@ the fix now in the specification or the reason for none, and the testbench run
      - A0 is repaired with B0's figures as margins (79.2 ps on data nets,
        10 ps of hold) and signed off at A0's limits; each A0 sign-off reports
        the B0 exposure, which must stay under 3%.
-     - slice and top placement runs (repair margins), B0 exposure count in
-       each A0 sign-off run
+     - slice placement run (``runs/slice-placement.rst``, repair with B0's
+       margins and the pins over 80 ps listed), top placement run, each
+       level's A0 sign-off run
    * - 10
      - A reference reset with the toggle at 1, or a core reset that clears
        the edge detector, shows an edge, so every dynamic entry ages a step
@@ -118,7 +119,8 @@ the fix now in the specification or the reason for none, and the testbench run
      - serious
      - Utilization is defined on the scan-inserted netlist over the core that
        SRAMs and halos leave free, and the outline is computed from it.
-     - slice floorplan run (58.1% at one lane), floorplan check in CI
+     - slice floorplan runs (57.9% at one lane, with the 32-word and the
+       48-word FIFO, ``runs/slice-placement.rst``), floorplan check in CI
    * - 15
      - The band draws about 1.6 W/mm2, and with single feed points the top's
        drop reached 2.7% against its 2% share, while a slice used 0.2% of its
@@ -131,7 +133,8 @@ the fix now in the specification or the reason for none, and the testbench run
      - The case of finding 9, reached from the hold-buffer count.
      - serious
      - As finding 9.
-     - as finding 9
+     - slice placement run (``runs/slice-placement.rst``, hold repaired
+       with B0's 10 ps), top placement run, each level's A0 sign-off run
    * - 17
      - With receive registers at t, FIFO flops at t + 50 and transmit
        registers at t + 60, the receive registers sit 48 ps from the mean
@@ -145,7 +148,7 @@ Second reading
 --------------
 
 A second reading of the plan, again by reading only, raised four cases. Each
-held for the plan as it then stood.
+held for the plan as it then stood, and each is fixed in the design.
 
 .. list-table::
    :header-rows: 1
@@ -160,18 +163,23 @@ held for the plan as it then stood.
        ingress kind is built from that endpoint's row and leaves with a
        meaningless header.
      - fixed
-     - The endpoint row keeps its kind, and a frame whose endpoint is of its
-       ingress kind is dropped as ``drop_endpoint``. ``+test=learning``
-       (a C-DA behind the ingress kind).
+     - The endpoint row keeps its kind, the search response carries it, and
+       a frame whose endpoint is of its ingress kind is dropped as
+       ``drop_endpoint``. ``+test=frames`` drops frames of both kinds whose
+       C-DA is configured behind an endpoint of the ingress kind, and
+       ``+test=learning`` a frame whose C-DA was learned that way.
    * - 2
      - At 256-byte frames the sustained rate rests on each lane's queued
        searches reaching busy banks, which the mixed-length workload never
        loads.
      - fixed
-     - Each lane presents its queued searches to the arbiters in rotation, so
-       a search waiting at a busy bank holds back no other. One lane per
-       slice halves the bank load to 25%. ``+test=workload256`` runs 256-byte
-       VXLAN frames alone on every lane.
+     - A lane's searches no longer wait behind its oldest. Each cycle the
+       search engine offers one waiting search of each lane to the bank
+       arbiters, in rotation over the lane's eight entries, so several of a
+       lane's searches can be at the banks at once and a search that waits
+       at a busy bank holds back no other. One lane per slice also halves
+       the bank load to 25%. ``+test=workload256`` runs 256-byte VXLAN
+       frames alone on every lane, and the sign-off bench run reports 999.
    * - 3
      - An endpoint replaced at the same ID redirects every C-MAC learned
        behind the old one.
@@ -185,4 +193,39 @@ held for the plan as it then stood.
      - fixed
      - The MAC index is invertible, so a row stores key bits 71:11 and the
        full 48-bit source address with its kind. ``+test=learning`` (moves
-       between addresses that share their low 32 bits).
+       from a VTEP to a B-MAC and between two B-MACs that share their low 32
+       bits).
+
+Later work
+----------
+
+The design was reviewed again once its RTL ran in the testbench. A cycle
+trace of the mixed workload found the case below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - In the lane's first version the strip stage (byte shifter stage 1)
+       sat behind the 32-word delay FIFO, so the read side spent the larger
+       of a frame's beats in and beats out, one cycle each. That caps a
+       50/50 mix of growing and shrinking frames at about 985 beats per
+       kcycle on both ports, and the mixed workload measured 984, under the
+       999 goal.
+     - serious
+     - The strip stage sits in front of the FIFO, which holds stripped
+       words, and the insert stage reads the FIFO's read register. A PBB
+       frame is released in the cycle its end leaves the parser, and the
+       header builder is one stage and a queue. With 32 words the backlog
+       still drifts with the mix on top of a whole PBB frame and the lookup
+       time, and only 1 of 40 workload seeds reached 999, so the FIFO has 48
+       words. The workload then measures 1000. The slice grows from 52,899 to
+       63,332 synthesized cells, and the FIFO's write-data nets drive 48
+       loads, which raises the B0 exposure of finding 9.
+     - ``+test=workload``

@@ -11,10 +11,12 @@ budgets in ``doc/specification.rst``.
 Outline and pins
 ----------------
 
-The block is a rectangle twice as tall as it is wide. Its outline is
-recomputed from each synthesis, and the first floorplan gave 362.016 by
-724.032 um. The chip must keep the block's neighbours and their routes out of
-its outline, since the block uses M1 to M7 for signals and M8 and M9 for power.
+The block is a rectangle twice as tall as it is wide. The flow recomputes its
+outline from each synthesis of the slice. The floorplan run on the slice with a
+32-word delay FIFO gave 325.728 by 651.456 um. The slice now has a 48-word FIFO
+and is larger, and the block's outline for it comes from its own floorplan run.
+The chip must keep the block's neighbours and their routes out of its outline,
+since the block uses M1 to M7 for signals and M8 and M9 for power.
 
 .. list-table::
    :header-rows: 1
@@ -82,14 +84,20 @@ The constraints give the chip's side of each port the share below of the
 period, taken from the mean clock arrival at the block's port registers. They
 assume a BUFx2_ASAP7_75t_R driving every input and 10 fF on every output.
 
-===============================  ==========  ===============  =================
-Ports                            Mode        Outside budget   Inside budget
-===============================  ==========  ===============  =================
-``rx_*`` and ``rx_ready``        ``func``    330 ps           388.7 ps
-``tx_*`` and ``tx_ready``        ``func``    370 ps           348.7 ps
-``scan_in``, ``scan_out``,       ``shift``   4 ns (40%)       5.978 ns
-``scan_en``
-===============================  ==========  ===============  =================
+========================================  ==========  ==============  =============
+Ports                                     Mode        Outside budget  Inside budget
+========================================  ==========  ==============  =============
+``rx_*`` and ``rx_ready``                 ``func``    330 ps          388.7 ps
+``tx_*`` and ``tx_ready``                 ``func``    370 ps          348.7 ps
+``scan_in``, ``scan_out``, ``scan_en``    ``shift``   4 ns (40%)      5.978 ns
+``scan_in``, ``scan_out`` of chains 0-34  ``func``    37 ps (5%)      681.7 ps
+``scan_in``, ``scan_out`` of chain 35     ``func``    320 ps (5%)     6.058 ns
+========================================  ==========  ==============  =============
+
+In operation the chains hold still and ``scan_out`` is not sampled, so in
+``func`` the scan ports keep only a token 5% of the period outside, rather
+than a timing exception, and ``scan_en`` is held at 0. Chain 35 counts from
+``ref_clk``.
 
 ``rx_ready`` leaves from a register and every other ``rx_`` port lands in one.
 Every ``tx_`` output leaves from a register. ``tx_ready`` is the exception: it

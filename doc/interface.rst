@@ -10,8 +10,9 @@ Block ports
 
 ``LANES`` is ``4 * LANES_PER_SLICE``. The block is built with
 ``LANES_PER_SLICE = 1``, so it has four lanes. Lane ``n`` is lane
-``n mod LANES_PER_SLICE`` of slice ``n / LANES_PER_SLICE``. Per-lane buses are
-packed with lane 0 in the lowest bits (``rx_data[512*n +: 512]``).
+``n mod LANES_PER_SLICE`` of slice ``n / LANES_PER_SLICE``, which is slice
+``n`` as built. Per-lane buses are packed with lane 0 in the lowest bits
+(``rx_data[512*n +: 512]``).
 
 ================  =====  ==================  ======================================
 Port              Dir    Width               Meaning
@@ -558,3 +559,8 @@ slice that the index names. The top sends the next ``map_wr_`` only after the
 answer.
 
 ``cfg_lane_en`` (strap, top to slice) is 1 on slice 0 only.
+
+``rst_n`` (top to slice) is a synchronous reset copy. The slice registers it
+once before any of its units, and the top sends it one stage earlier than the
+copies of its own units, so the slices and the top units leave reset in the
+same cycle.

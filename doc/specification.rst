@@ -12,35 +12,43 @@ clocking, and the budgets from which both were sized.
 Each slice carries ``LANES_PER_SLICE`` lanes. The first synthesis at full size
 counted 105,476 cells for a two-lane slice and 54,801 for a one-lane slice
 (run record "Slice cell count at the first synthesis"). One lane is the nearer
-to the planned 65,000, so the block is built with one lane per slice and four
-lanes in all, and serves half the ports that two lanes would. All figures below
-are for that build unless a figure says otherwise.
+to the planned 65,000, so ``LANES_PER_SLICE`` is 1 and the block has four
+lanes, lane ``n`` in slice ``n``. It serves half the ports that two lanes
+would. All figures below are for that build unless a figure says otherwise.
 
 Lane pipeline
 -------------
 
-A lane receives beats into a skid register, parses beat 0, looks up its map,
-searches the MAC table twice through the top, reads the resolved endpoint,
-builds the new header and shifts it onto the frame. Every beat waits in the
-lane's delay FIFO until its frame's lookups are done.
+A lane receives beats into a register, parses beat 0, looks up its map,
+searches the MAC table twice through the top, reads the resolved endpoint and
+builds the new header. The strip stage removes the old header as beats arrive,
+so the lane's delay FIFO holds stripped words, and every word waits there until
+its frame's lookups are done. The insert stage puts the new header in front of
+the words as they leave the FIFO's read register.
 
 ==========================  ==========================================================
 Unit                        Function
 ==========================  ==========================================================
-receive skid register       registers ``rx_*``, drives ``rx_ready`` from a register
+receive register            registers ``rx_*``, drives ``rx_ready`` from a register
 header parser               classifies the frame and extracts VNI or I-SID, B-SA or
                             outer IPv4 source, C-DA and C-SA from beat 0
-flow hash                   UDP source port from C-DA, C-SA and inner EtherType
 map unit                    VNI map and I-SID map, four 256x64 SRAMs each, on a fixed
                             16-slot schedule
 search client               DA and SA searches under credit flow control, with
                             sequence tags
-delay FIFO                  32 beats, flops behind clock gates
-header builder              new header, IPv4 checksum included
-byte shifter                stage 1 strips the old header, stage 2 inserts the new
-                            one, each across beat boundaries and registered
-transmit skid register      ``tx_*`` from registers whose load enables come straight
-                            from ``tx_ready``
+header builder              new header and its IPv4 checksum in one register stage,
+                            then a queue of two headers
+strip stage                 byte shifter stage 1, in front of the delay FIFO, removes
+                            the old header across beat boundaries and writes at most
+                            one word a cycle
+delay FIFO                  48 words of 519 bits (data, end flag, empty count), one
+                            clock gate per word, and a read register
+insert stage                byte shifter stage 2 puts the new header in front of the
+                            words from the read register, across word boundaries,
+                            with the flow hash (UDP source port) taken from the first
+                            14 bytes of the stripped frame
+transmit register           ``tx_*`` and a skid entry, whose load enables come
+                            straight from ``tx_ready``
 ==========================  ==========================================================
 
 The map schedule has 16 slots. Slots 0 and 8 serve configuration commands from
@@ -48,23 +56,59 @@ the top, and the other fourteen go to the lanes in turn, so a map lookup has a
 bounded wait and a map write never waits for traffic. With one lane per slice
 the lane owns all fourteen.
 
-===========================================  ======
-Step                                         Cycles
-===========================================  ======
-receive register and parse                   2
-map lookup                                   4
-search round trip without contention         7
-endpoint read, chained at the top            4
-header build                                 2
-byte shifter and transmit register           3
-===========================================  ======
+The cycles below are counted from the cycle in which the receive port accepts
+beat 0, with no wait for a map slot or a bank.
 
-Beat 0 of a frame is ready to leave about 22 cycles after it arrives. A PBB
-frame becomes VXLAN, whose lengths and checksum sit in beat 0, so it is held
-whole and leaves about 6 cycles after its end. Its SA search also waits for the
-end, so a PBB frame over 1,600 bytes never learns. The FIFO's 32 beats cover
-the 22 cycles of a VXLAN frame plus 8 cycles of bank contention, and a 25-beat
-PBB frame plus its 6 cycles, with two beats and one beat to spare.
+=================================================================  ======
+Step                                                               Cycles
+=================================================================  ======
+receive register and parser                                        2
+map request register and lookup                                    5
+DA search, endpoint read and check, back to the lane               12
+header build, FIFO read register, insert into transmit register    3
+=================================================================  ======
+
+Beat 0 of a VXLAN frame is therefore in the transmit register 22 cycles after
+it was accepted, 21 cycles after it entered the receive register. The search
+step counts the slice's registers on the way out and back, and the search
+engine's run record gives its stages. A group C-DA makes no bank search, so
+its frame leaves a few cycles earlier.
+
+A PBB frame becomes VXLAN, whose lengths and checksum sit in beat 0, so it is
+held whole. It is released in the cycle its last beat leaves the parser,
+provided its DA search has answered, and its beat 0 is in the transmit
+register 5 cycles after the receive port accepted its last beat. Its SA search
+also waits for the end, so a PBB frame over 1,600 bytes never learns.
+
+Delay FIFO depth
+~~~~~~~~~~~~~~~~
+
+The read side of the FIFO spends one cycle on each word it sends, because the
+strip stage works ahead of the FIFO at the pace of the receive port. The FIFO
+must hold a whole PBB frame of 25 words until its release, with the words that
+arrive in the 5 cycles after it, and on top of that the backlog that the lane
+carries from frame to frame. That backlog drifts. A PBB frame grows by 28 bytes
+and can send one beat more than it received, and a VXLAN frame shrinks by 28
+bytes and can send one fewer, so the backlog follows the mix of kinds, and the
+receive port stalls whenever it reaches the depth. Because the drift depends on
+the order of frames, the depth was chosen by running the mixed workload of
+``+test=workload`` with its traffic drawn from 40 seeds at each depth:
+
+=====  ======================================
+Words  Seeds that reach 999 beats per kcycle
+=====  ======================================
+32     1 of 40
+36     16 of 40
+40     32 of 40
+44     38 of 40
+48     39 of 40
+56     40 of 40
+=====  ======================================
+
+The FIFO has 48 words (``FIFO_DEPTH`` in ``rtl/lane/lofa_lane.sv``). At that
+depth the sign-off bench run measured 1000 in ``+test=workload``, 999 in
+``+test=workload256``, 997 in ``+test=one_endpoint`` and 900 in
+``+test=short``.
 
 Top units
 ---------
@@ -72,9 +116,10 @@ Top units
 ==========================  ==========================================================
 Unit                        Function
 ==========================  ==========================================================
-search block                per lane a register stage at the band's edge and a queue
-                            of 8 searches (the lane's credits); one arbiter per bank,
-                            round robin over the lanes; compare next to each bank
+search block                per lane 8 request entries (the lane's credits), written
+                            straight from the slice's register; one arbiter per bank,
+                            least recently granted lane first; compare next to each
+                            bank
 MAC table                   4,096 entries in 16 banks of 256x128, way 0 in banks 0 to
                             7 and way 1 in banks 8 to 15
 endpoint table              1,024 rows in four 256x128, read by ID for forwarding and
@@ -84,19 +129,20 @@ learn queue                 16 requests from SA searches
 aging                       ticks from the reference domain, sweeps of all rows
 configuration unit          commands from slice 0, map writes to all slices, replies
 reference domain            divider of ``ref_clk`` and a toggle into the core
-reset tree                  reset synchronizer and equal-depth copies to every unit
+reset tree                  reset synchronizer and a copy for every unit, each slice's
+                            copy one stage earlier than the top's
 ==========================  ==========================================================
 
 A search reads the key's row in each way, so it needs one bank of each way.
-Each cycle a lane presents one of its queued searches to the arbiters, those
-that have waited longest first in rotation, so a search that waits at a busy
-bank does not hold back the searches behind it. The two halves of a search are
-granted independently, and the search answers as soon as one half hits, or
-when both have missed. Responses carry the request's tag and kind and may
-return out of order. A DA hit reads its endpoint by ID and checks that the row
-is valid and holds the entry's source kind and address; otherwise it reads the
-map's flood endpoint instead. One endpoint read answers every lane waiting for
-the same ID.
+Each cycle a lane offers one of its waiting searches to the arbiters, taking
+its entries in rotation and ahead of a search that has just arrived, so a
+search that waits at a busy bank does not hold back the others. The two halves
+of a search are granted independently, and a refused half is offered again.
+The search answers as soon as one half hits, or when both have missed.
+Responses carry the request's tag and kind and may return out of order. A DA
+hit reads its endpoint by ID and uses it only if the row is valid and holds the
+entry's source kind and address. Otherwise the map's flood endpoint is read
+instead. One endpoint read answers every lane waiting for the same ID.
 
 Table bandwidth
 ---------------
@@ -114,7 +160,7 @@ map slots of one slice            1 in 4       14 in 16        29%
 ================================  ===========  ==============  =========
 
 Two lanes, as first planned, would double the first two loads to 50%. A lane
-that waits longer than the FIFO's spare 8 cycles for a grant stalls its
+whose searches wait long at busy banks fills its delay FIFO and stalls its
 receive port, so the sustained rate rests on the per-bank arbitration and not
 on the average load. The ``+test=workload256`` run measures it with 256-byte
 VXLAN frames alone on every lane, and ``+test=workload`` with 256 to 1,600
@@ -325,7 +371,8 @@ Ports                                  Outside    Inside     Note
 ``tx_ready``                           370 ps     348.7 ps   fanout tree to
                                                              the load enables
 slice ports toward the top             407.4 ps   311.3 ps   55% outside
-scan ports, ``scan_en``                4 ns       5.98 ns    ``shift``, 40%
+scan ports, ``scan_en``                4 ns       5.978 ns   ``shift``, 40%
+scan ports                             37 ps      681.7 ps   ``func``, 5%
 =====================================  =========  =========  =================
 
 ``tx_ready`` drives the load enables of the transmit register and its skid
@@ -333,18 +380,25 @@ entry directly, because a registered copy would lose or repeat a beat. Every
 other block input lands in a register and every other output leaves from one.
 The slice-to-top signals cross at registers on both sides, and the slice takes
 45% of the period on its side. Scan chain 35 belongs to the reference domain,
-and its ports count from ``ref_clk``.
+and its ports count from ``ref_clk``, so in ``func`` they have 320 ps outside
+and 6.058 ns inside. In operation the chains hold still and ``scan_out`` is not
+sampled, so the block's scan ports keep only a token 5% outside rather than a
+timing exception. The slice's own scan ports keep 40% outside in both modes.
 
 Resets
 ------
 
-``rst_n`` enters a two-flop synchronizer at the top. One common register stage
-follows, then one register per destination, so each slice and each top unit
-gets its own copy, all at the same depth. Every register of the core domain
-that has a reset resets synchronously on its copy, so all of the core domain
-enters and leaves reset in the same cycle. Datapath registers, the delay FIFO
-included, have no reset, and the valid bits in front of them do. No register
-with a reset sits behind a clock gate.
+``rst_n`` enters a two-flop synchronizer at the top. A top unit takes its copy
+from a register of its own behind one common register stage. A slice takes its
+copy one stage earlier, from a register straight behind the synchronizer, and
+registers its ``rst_n`` input once more before any of its units. The reset's
+fan-out inside the slice then starts at that register, which keeps it off the
+port's budget, where it had been the slice's worst path. Every unit therefore
+sees the reset two registers after the synchronizer. Every register of the core
+domain that has a reset resets synchronously on its copy, so all of the core
+domain enters and leaves reset in the same cycle. Datapath registers, the delay
+FIFO included, have no reset, and the valid bits in front of them do. No
+register with a reset sits behind a clock gate.
 
 ``ref_rst_n`` enters a two-flop synchronizer on ``ref_clk`` and resets the
 divider and the toggle synchronously.
@@ -352,16 +406,16 @@ divider and the toggle synchronously.
 Minimum length
 ~~~~~~~~~~~~~~
 
-A synchronous reset acts at one clock edge, and the synchronizer and the
-copies pass a pulse on with its length unchanged. The edge at which the input
-falls and the edge at which it rises may each be lost to the first flop's
-metastability. A reset held for three cycles of its clock is therefore sampled
-low at least once, and every register behind it then sees at least one cycle
-of reset. No pipeline or handshake needs more: the search credits, the learn
-queue, the map schedule and the configuration handshake all reset in that one
-cycle on both sides, because both sides are in one domain. The minimum length
-is therefore 3 cycles of ``clk`` for ``rst_n`` and 3 cycles of ``ref_clk`` for
-``ref_rst_n``.
+A synchronous reset acts at one clock edge, and the synchronizer, the copies
+and the slices' input registers pass a pulse on with its length unchanged. The
+edge at which the input falls and the edge at which it rises may each be lost
+to the first flop's metastability. A reset held for three cycles of its clock
+is therefore sampled low at least once, and every register behind it then sees
+at least one cycle of reset. No pipeline or handshake needs more: the search
+credits, the learn queue, the map schedule and the configuration handshake all
+reset in that one cycle on both sides, because both sides are in one domain and
+see the reset at the same depth. The minimum length is therefore 3 cycles of
+``clk`` for ``rst_n`` and 3 cycles of ``ref_clk`` for ``ref_rst_n``.
 
 =======================  =============================  =================================
 Event                    Core reset (``rst_n``)         Reference reset (``ref_rst_n``)
@@ -426,27 +480,35 @@ unscanned flop is counted as the scan flop of the same drive (SDFHx1,
 count. With the slice width ``w``, the block height ``2 * (w + 2 * strip)``
 must equal ``2 * margin + 4 * h + 4 * channel + band``, so a slice is
 ``h = w / 2 - (band + 2 * margin + 4 * channel - 4 * strip) / 4`` tall, which
-is ``w / 2 - 51.94 um``. Its area ``w * h`` must hold the cell area over 0.58
-plus the SRAM area with halos, which fixes ``w``.
+is ``w / 2 - 51.94 um`` for a 200 um band. Its area ``w * h`` must hold the
+cell area over 0.58 plus the SRAM area with halos, which fixes ``w``. The width
+is then rounded up to eight sites and the height to eight rows, and the band
+takes the height that is left.
 
-========================================  ===============  =================
-Figure                                    First cut        First floorplan
-========================================  ===============  =================
-lanes per slice                           2                1
-slice cell area, scan-inserted, taps      not known        17,958 um2
-slice SRAM area with halos                not known        7,293 um2
-slice, w by h                             342 x 120 um     333.504 x 114.480
-outline                                   370 x 740 um     362.016 x 724.032
-band height                               200 um           201.312 um
-slice utilization                         58%              58.1%
-========================================  ===============  =================
+======================================  ============  ==================  ==================
+Figure                                  First cut     32-word FIFO        48-word FIFO
+======================================  ============  ==================  ==================
+lanes per slice                         2             1                   1
+slice cells, synthesized                not known     52,899              62,879
+slice cell area, scan-inserted          not known     12,378.7 um2        15,576.6 um2
+taps of a slice                         not known     129.0 um2           141.2 um2
+slice, w by h                           342 x 120 um  297.216 x 97.200    318.816 x 108.000
+slice utilization                       58%           57.9%               57.9%
+outline                                 370 x 740 um  325.728 x 651.456   not yet run
+band height                             200 um        197.856 um          not yet run
+======================================  ============  ==================  ==================
 
-The first-floorplan figures come from the floorplan stage of the flow run at
-one lane, and are recomputed from each synthesis. The widths add up as
-14.256 + 333.504 + 14.256 and the heights as 10.8 + 4 x 114.48 + 4 x 10.8 +
-201.312 + 10.8. Slices use M1 to M6, the top M1 to M7, and M8 and M9 carry the
-top's power mesh. Slices 0 and 3 reach the band on M7 over slices 1 and 2,
-with repeaters in the channels.
+The flow computes these sizes at its floorplan stage from each synthesis of
+the slice, and the last two columns are its runs on the slice before and after
+the delay FIFO grew from 32 to 48 words (run record "Slice placement" for the
+latter). For the 32-word slice the widths add
+up as 14.256 + 297.216 + 14.256 and the heights as
+10.8 + 4 x 97.2 + 4 x 10.8 + 197.856 + 10.8. The block's outline and band for the 48-word slice come from
+the top's floorplan run, which has not been made with it yet.
+
+Slices use M1 to M6, the top M1 to M7, and M8 and M9 carry the top's power
+mesh. Slices 0 and 3 reach the band on M7 over slices 1 and 2, with repeaters
+in the channels.
 
 In a slice, data flows from the receive registers at the west edge to the
 transmit registers at the east edge. The eight map SRAMs stand in four facing
@@ -489,6 +551,11 @@ margin of 10 ps, while A0 signs off at its own limits (110 ps, 5 ps). Each A0
 sign-off reports the B0 exposure, the count of data nets over 80 ps plus the
 count of hold endpoints with less than 5 ps of slack, which must stay under 3%
 of the level's instances.
+
+The delay FIFO's write-data nets, which finding 9 of the design review names,
+now drive 48 word registers each instead of 32, so a slice's B0 exposure grows
+with the FIFO. Each placement run lists the pins that are still over 80 ps,
+69 report lines in the slice placement run with the 48-word FIFO.
 
 Verification
 ------------

@@ -15,12 +15,12 @@ module lofa_endpoint_bank
   input  logic                        port_force,
   output logic [LANES-1:0]            served,
 
-  // port operands of last cycle's grant
+  // port operands, read in the cycle of the port's grant
   input  logic [7:0]                  port_row,
   input  logic                        port_write,
   input  logic [ROW_BITS-1:0]         port_data,
 
-  // read data, valid only in the cycle after a read
+  // read data, valid only in the cycle after a read, which for a lane is the cycle that shows it served
   output logic [ROW_BITS-1:0]         data
 );
 
@@ -28,15 +28,13 @@ module lofa_endpoint_bank
   logic [LANES-1:0] winner;
   logic [LANES-1:0] served_next;
   logic [7:0]       winner_row;
-  logic             lane_granted;
-  logic             port_granted;
-  logic [7:0]       granted_row;
   logic             sram_enable;
   logic             sram_write;
   logic [7:0]       sram_address;
 
   // arbitration
-  // a lane served last cycle still shows that request for one cycle, so it is masked
+  // a lane served last cycle still shows that request for one cycle, so it is masked; the winner, or
+  // the port, reads in the cycle of its grant
   assign live = request & ~served;
   assign busy = |live;
 
@@ -62,25 +60,16 @@ module lofa_endpoint_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       served <= '0;
-      lane_granted <= 1'b0;
-      port_granted <= 1'b0;
-    end else begin
+    else
       served <= served_next;
-      lane_granted <= |winner;
-      port_granted <= port_take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    granted_row <= winner_row;
   end
 
   // bank access, clearing every row after reset
-  assign sram_enable = !init_done | lane_granted | port_granted;
-  assign sram_write = !init_done | (port_granted & port_write);
-  assign sram_address = !init_done ? clear_row : (port_granted ? port_row : granted_row);
+  assign sram_enable = !init_done | (|winner) | port_take;
+  assign sram_write = !init_done | (port_take & port_write);
+  assign sram_address = !init_done ? clear_row : (port_take ? port_row : winner_row);
 
   lofa_sram_256x128 u_sram (
     .clk        (clk),

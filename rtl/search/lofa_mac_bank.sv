@@ -1,19 +1,18 @@
 module lofa_mac_bank
   import lofa_pkg::*;
-#(
-  parameter int RESULT_BITS = EP_ID_BITS + 3 + ADDR_BITS
-) (
+(
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_enable,
   input  logic                              init_done,
   input  logic [7:0]                        clear_row,
 
   // lane requests and the writer
   input  logic [LANES-1:0]                  request,
-  output logic                              busy,
-  input  logic                              writer_take,
+  input  logic                              writer_request,
   input  logic                              writer_force,
-  output logic [LANES-1:0]                  grant_next,
+  output logic [LANES-1:0]                  grant,
+  output logic                              writer_granted,
 
   // operands of last cycle's grants
   input  logic [LANES-1:0][7:0]             lane_row,
@@ -22,29 +21,35 @@ module lofa_mac_bank
   input  logic                              writer_write,
   input  logic [ROW_BITS-1:0]               writer_data,
 
-  // compare result, the cycle after the read
+  // compare result and the row as read, registered, two cycles after the read was granted; the writer
+  // is told of its read a cycle ahead
   output logic                              hit,
-  output logic [RESULT_BITS-1:0]            result,
+  output logic [ROW_BITS-1:0]               row,
   output logic                              writer_read,
-  output logic [ROW_BITS-1:0]               read_data
+  output logic                              writer_held
 );
 
-  logic [LANES-1:0]       grant;
+  logic [LANES-1:0]       grant_next;
   logic [LANES-1:0]       address_grant;
+  logic                   busy;
+  logic                   writer_take;
   logic                   lane_granted;
-  logic                   writer_granted;
+  logic                   lane_read;
   logic [7:0]             selected_row;
   logic [KEY_HI_BITS-1:0] selected_key;
   logic [KEY_HI_BITS-1:0] read_key;
   logic                   sram_enable;
   logic                   sram_write;
   logic [7:0]             sram_address;
+  logic [ROW_BITS-1:0]    read_data;
+  logic                   row_clk;
 
   // arbitration
-  // the writer is only given a bank that no lane requests unless it is forced, so only a
-  // forced writer has to hold the lanes off; no lane searches before the clearing ends, since
-  // the slices hold their receive ports until their own tables are cleared
+  // the writer takes a cycle that no lane requests, or any cycle when it is forced, and then holds the
+  // lanes off; no lane searches before the clearing ends, since the slices hold their receive ports
+  // until their own tables are cleared
   assign busy = |request;
+  assign writer_take = writer_request & (writer_force | !busy);
 
   lofa_lru_arbiter #(
     .WIDTH (LANES)
@@ -62,14 +67,18 @@ module lofa_mac_bank
       grant <= '0;
       address_grant <= '0;
       lane_granted <= 1'b0;
+      lane_read <= 1'b0;
       writer_granted <= 1'b0;
       writer_read <= 1'b0;
+      writer_held <= 1'b0;
     end else begin
       grant <= grant_next;
       address_grant <= grant_next;
       lane_granted <= |grant_next;
+      lane_read <= lane_granted;
       writer_granted <= writer_take;
       writer_read <= writer_granted & !writer_write;
+      writer_held <= writer_read;
     end
   end
 
@@ -101,13 +110,20 @@ module lofa_mac_bank
     .read_data  (read_data)
   );
 
-  // key compare next to the bank; the lane that was granted registers the result
-  assign hit = read_data[MAC_VALID] & (read_data[MAC_KEY_HI_LSB +: KEY_HI_BITS] == read_key);
-  assign result = {read_data[MAC_EP_ID_LSB +: EP_ID_BITS],
-                   read_data[MAC_STATIC],
-                   |read_data[MAC_AGE_LSB +: 2],
-                   read_data[MAC_SRC_KIND],
-                   read_data[MAC_SRC_ADDR_LSB +: ADDR_BITS]};
+  // key compare next to the bank
+  // the compare and the row are registered here, for the lanes and the writer alike, so that the bank's
+  // outputs go nowhere but beside the bank and only flops drive the long wires across the band
+  lofa_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (lane_read | writer_read),
+    .test_enable (test_enable),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    hit <= read_data[MAC_VALID] & (read_data[MAC_KEY_HI_LSB +: KEY_HI_BITS] == read_key);
+    row <= read_data;
+  end
 
   // checks that hold from any state, so that a start before reset cannot trip them
   a_one_grant: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant_next));

@@ -75,21 +75,22 @@ module lofa_search
   logic [LANES-1:0][KEY_HI_BITS-1:0]           bank_key;
 
   // MAC banks
-  logic [MAC_BANKS-1:0]                        mac_busy;
-  logic [MAC_BANKS-1:0]                        mac_writer_take;
+  logic [MAC_BANKS-1:0]                        mac_writer_request;
   logic [MAC_BANKS-1:0]                        mac_writer_force;
-  logic [MAC_BANKS-1:0][LANES-1:0]             mac_grant_next;
+  logic [MAC_BANKS-1:0]                        mac_writer_granted;
+  logic [MAC_BANKS-1:0][LANES-1:0]             mac_grant;
   logic [1:0][WAY_BANKS-1:0]                   mac_hit;
   logic [1:0][WAY_BANKS-1:0][RESULT_BITS-1:0]  mac_result;
   logic [MAC_BANKS-1:0]                        mac_writer_read;
-  logic [MAC_BANKS-1:0][ROW_BITS-1:0]          mac_read_data;
+  logic [MAC_BANKS-1:0]                        mac_writer_held;
+  logic [MAC_BANKS-1:0][ROW_BITS-1:0]          mac_row;
 
   // table writer port
   logic [4:0]                                  writer_wait;
   logic                                        writer_starved;
-  logic [7:0]                                  writer_row;
-  logic                                        writer_write;
-  logic [ROW_BITS-1:0]                         writer_data;
+  logic [1:0][7:0]                             writer_row;
+  logic [1:0]                                  writer_write;
+  logic [1:0][ROW_BITS-1:0]                    writer_data;
 
   // endpoint requests and banks
   logic [LANES-1:0]                            endpoint_request;
@@ -99,6 +100,8 @@ module lofa_search
   logic [EP_BANKS-1:0][LANES-1:0]              ep_bank_request;
   logic [LANES-1:0][7:0]                       ep_lane_row;
   logic [EP_BANKS-1:0]                         ep_busy;
+  logic                                        port_request;
+  logic                                        port_take;
   logic [EP_BANKS-1:0]                         ep_port_take;
   logic [EP_BANKS-1:0]                         ep_port_force;
   logic [EP_BANKS-1:0][LANES-1:0]              ep_served;
@@ -108,10 +111,8 @@ module lofa_search
   // endpoint port
   logic [4:0]                                  port_wait;
   logic                                        port_starved;
-  logic [7:0]                                  port_row;
-  logic                                        port_write;
   logic [ROW_BITS-1:0]                         port_data;
-  logic [1:0]                                  port_read;
+  logic                                        port_read;
 
   // clearing after reset
   // every bank writes zero to one row per cycle for 256 cycles after reset
@@ -189,72 +190,79 @@ module lofa_search
       assign lane_row[lane] = bank_row[lane][WAY];
     end
 
-    assign mac_writer_take[bank] = wr_grant & (wr_bank == 4'(bank));
-    assign mac_writer_force[bank] = writer_starved & (wr_bank == 4'(bank));
+    // a bank ignores the writer in the cycle after granting it, since the writer sees its grant a
+    // cycle late and still asks then
+    assign mac_writer_request[bank] = wr_valid & init_done & (wr_bank == 4'(bank)) & !mac_writer_granted[bank];
+    assign mac_writer_force[bank] = mac_writer_request[bank] & writer_starved;
 
-    lofa_mac_bank #(
-      .RESULT_BITS (RESULT_BITS)
-    ) u_bank (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .init_done    (init_done),
-      .clear_row    (clear_row),
-      .request      (request),
-      .busy         (mac_busy[bank]),
-      .writer_take  (mac_writer_take[bank]),
-      .writer_force (mac_writer_force[bank]),
-      .grant_next   (mac_grant_next[bank]),
-      .lane_row     (lane_row),
-      .lane_key     (bank_key),
-      .writer_row   (writer_row),
-      .writer_write (writer_write),
-      .writer_data  (writer_data),
-      .hit          (mac_hit[WAY][INDEX]),
-      .result       (mac_result[WAY][INDEX]),
-      .writer_read  (mac_writer_read[bank]),
-      .read_data    (mac_read_data[bank])
+    lofa_mac_bank u_bank (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .test_enable    (test_enable),
+      .init_done      (init_done),
+      .clear_row      (clear_row),
+      .request        (request),
+      .writer_request (mac_writer_request[bank]),
+      .writer_force   (mac_writer_force[bank]),
+      .grant          (mac_grant[bank]),
+      .writer_granted (mac_writer_granted[bank]),
+      .lane_row       (lane_row),
+      .lane_key       (bank_key),
+      .writer_row     (writer_row[WAY]),
+      .writer_write   (writer_write[WAY]),
+      .writer_data    (writer_data[WAY]),
+      .hit            (mac_hit[WAY][INDEX]),
+      .row            (mac_row[bank]),
+      .writer_read    (mac_writer_read[bank]),
+      .writer_held    (mac_writer_held[bank])
     );
+
+    assign mac_result[WAY][INDEX] = {mac_row[bank][MAC_EP_ID_LSB +: EP_ID_BITS],
+                                     mac_row[bank][MAC_STATIC],
+                                     |mac_row[bank][MAC_AGE_LSB +: 2],
+                                     mac_row[bank][MAC_SRC_KIND],
+                                     mac_row[bank][MAC_SRC_ADDR_LSB +: ADDR_BITS]};
   end
 
-  // grants back to the lanes, registered next to each lane; a lane asks one bank per way, so an
-  // OR over the way will do
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_granted <= '0;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int way = 0; way < 2; way++) begin
-          logic granted;
-          granted = 1'b0;
-          for (int index = 0; index < WAY_BANKS; index++)
-            granted = granted | mac_grant_next[way * WAY_BANKS + index][lane];
-          bank_granted[lane][way] <= granted;
-        end
+  // grants back to the lanes, straight from the banks' grant registers, so that no path runs from a
+  // lane to a bank and back in one cycle; a lane asks one bank per way, so an OR over the way will do
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int way = 0; way < 2; way++) begin
+        bank_granted[lane][way] = 1'b0;
+        for (int index = 0; index < WAY_BANKS; index++)
+          bank_granted[lane][way] = bank_granted[lane][way] | mac_grant[way * WAY_BANKS + index][lane];
       end
     end
   end
 
   // table writer port
-  // the writer takes a bank cycle that no lane requests, or any cycle after STARVE_CYCLES refusals
-  assign writer_starved = wr_valid & init_done & (writer_wait >= 5'(STARVE_CYCLES));
-  assign wr_grant = writer_starved | (wr_valid & init_done & !mac_busy[wr_bank]);
+  // each bank grants the writer a cycle that no lane requests, or any cycle after STARVE_CYCLES
+  // refusals; the writer is told from the banks' registers a cycle later, when the bank is accessed,
+  // so that no path runs from the lanes through a bank to the writer
+  assign writer_starved = writer_wait >= 5'(STARVE_CYCLES);
+  assign wr_grant = |mac_writer_granted;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       writer_wait <= '0;
-    else if (wr_valid & !wr_grant)
+    else if (wr_valid & init_done & !wr_grant)
       writer_wait <= writer_wait + 1'b1;
     else
       writer_wait <= '0;
   end
 
-  // the writer holds its operands until granted, so they are sampled every cycle
+  // the writer holds its operands until it sees its grant, so they are sampled every cycle, one copy
+  // for each way's row of banks
   always_ff @(posedge clk) begin
-    writer_row <= wr_row;
-    writer_write <= wr_write;
-    writer_data <= wr_data & {ROW_BITS{init_done}};
+    for (int way = 0; way < 2; way++) begin
+      writer_row[way] <= wr_row;
+      writer_write[way] <= wr_write;
+      writer_data[way] <= wr_data & {ROW_BITS{init_done}};
+    end
   end
 
+  // writer reads, from the row register of the bank that holds one
   always_ff @(posedge clk) begin
     if (!rst_n)
       wr_rdata_valid <= 1'b0;
@@ -262,12 +270,10 @@ module lofa_search
       wr_rdata_valid <= |mac_writer_read;
   end
 
-  always_ff @(posedge clk) begin
-    logic [ROW_BITS-1:0] row;
-    row = '0;
+  always_comb begin
+    wr_rdata = '0;
     for (int bank = 0; bank < MAC_BANKS; bank++)
-      row = row | ({ROW_BITS{mac_writer_read[bank]}} & mac_read_data[bank]);
-    wr_rdata <= row;
+      wr_rdata = wr_rdata | ({ROW_BITS{mac_writer_held[bank]}} & mac_row[bank]);
   end
 
   // endpoint requests; lanes on one bank that ask for the same row are marked pairwise
@@ -282,7 +288,7 @@ module lofa_search
   end
 
   for (genvar k = 0; k < EP_BANKS; k++) begin : g_endpoint
-    assign ep_port_take[k] = ep_grant & ep_mask[k];
+    assign ep_port_take[k] = port_take & ep_mask[k];
     assign ep_port_force[k] = port_starved & ep_mask[k];
 
     lofa_endpoint_bank u_bank (
@@ -297,8 +303,8 @@ module lofa_search
       .port_take  (ep_port_take[k]),
       .port_force (ep_port_force[k]),
       .served     (ep_served[k]),
-      .port_row   (port_row),
-      .port_write (port_write),
+      .port_row   (ep_row),
+      .port_write (ep_write),
       .port_data  (port_data),
       .data       (ep_data[k])
     );
@@ -314,34 +320,36 @@ module lofa_search
 
   // endpoint port
   // the port takes a cycle in which none of its banks is requested, or any cycle after
-  // STARVE_CYCLES refusals
-  assign port_starved = ep_valid & init_done & (port_wait >= 5'(STARVE_CYCLES));
-  assign ep_grant = port_starved | (ep_valid & init_done & !(|(ep_busy & ep_mask)));
+  // STARVE_CYCLES refusals, and reads or writes in that cycle; its grant is registered and shows
+  // with the read data, so the port still asks in the cycle after its grant and is ignored then
+  assign port_request = ep_valid & init_done & !ep_grant;
+  assign port_starved = port_request & (port_wait >= 5'(STARVE_CYCLES));
+  assign port_take = port_starved | (port_request & !(|(ep_busy & ep_mask)));
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      ep_grant <= 1'b0;
       port_wait <= '0;
-    else if (ep_valid & !ep_grant)
-      port_wait <= port_wait + 1'b1;
-    else
-      port_wait <= '0;
+    end else begin
+      ep_grant <= port_take;
+      if (port_request & !port_take)
+        port_wait <= port_wait + 1'b1;
+      else
+        port_wait <= '0;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    port_row <= ep_row;
-    port_write <= ep_write;
-    port_data <= ep_wdata & {ROW_BITS{init_done}};
-  end
+  assign port_data = ep_wdata & {ROW_BITS{init_done}};
 
   // port reads land in the caller's registers in the cycle after the bank read
   always_ff @(posedge clk) begin
     if (!rst_n)
-      port_read <= '0;
+      port_read <= 1'b0;
     else
-      port_read <= {port_read[0], ep_grant & !ep_write};
+      port_read <= port_take & !ep_write;
   end
 
-  assign ep_rdata_valid = port_read[1];
+  assign ep_rdata_valid = port_read;
   assign ep_rdata = ep_data;
 
 

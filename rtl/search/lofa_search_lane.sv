@@ -39,13 +39,14 @@ module lofa_search_lane
   output logic [3:0]                            sa_bank,
   output logic [7:0]                            sa_row,
 
-  // MAC bank requests, at most one bank per way, and the operands a cycle later
+  // MAC bank requests, at most one bank per way, and the operands and the banks' grant registers a
+  // cycle later
   output logic [1:0][7:0]                       bank_request,
   input  logic [1:0]                            bank_granted,
   output logic [1:0][7:0]                       bank_row,
   output logic [KEY_HI_BITS-1:0]                bank_key,
 
-  // compare results of every bank
+  // compare results of every bank, registered beside it, two cycles after the grant
   input  logic [1:0][7:0]                       bank_hit,
   input  logic [1:0][7:0][RESULT_BITS-1:0]      bank_result,
 
@@ -113,7 +114,7 @@ module lofa_search_lane
   logic [1:0][2:0]                       in_bank;
   logic                                  present_new;
 
-  // presentation, grant and flight stages
+  // presentation, grant, flight and compare stages
   logic [ENTRIES-1:0]                    turn;
   logic [ENTRIES-1:0]                    waiting_search;
   logic [ENTRIES-1:0]                    pick;
@@ -131,8 +132,12 @@ module lofa_search_lane
   logic [1:0]                            flight_valid;
   logic [ENTRIES-1:0]                    flight_entry;
   logic [1:0][2:0]                       flight_bank;
-  logic [1:0][7:0]                       flight_select;
   logic [1:0][7:0]                       flight_row;
+  logic [1:0]                            compare_valid;
+  logic [ENTRIES-1:0]                    compare_entry;
+  logic [1:0][2:0]                       compare_bank;
+  logic [1:0][7:0]                       compare_select;
+  logic [1:0][7:0]                       compare_row;
 
   // result stage
   logic [1:0]                            arrive_hit;
@@ -143,8 +148,16 @@ module lofa_search_lane
   logic                                  take_first;
   logic [1:0]                            result_valid;
   logic [ENTRIES-1:0]                    result_entry;
-  logic [ENTRIES-1:0]                    source_entry;
+  logic [ADDR_BITS:0]                    compare_source;
+  logic                                  compare_sa;
+  logic [EP_ID_BITS-1:0]                 compare_flood;
+  logic [TAG_BITS-1:0]                   compare_tag;
+  logic                                  compare_ingress;
+  logic [ENTRIES-1:0]                    key_entry;
   logic [ADDR_BITS:0]                    result_source;
+  logic [EP_ID_BITS-1:0]                 result_flood;
+  logic [TAG_BITS-1:0]                   result_tag;
+  logic                                  result_ingress;
   logic                                  result_hit;
   logic [RESULT_BITS-1:0]                result_row;
   logic [3:0]                            result_bank;
@@ -183,6 +196,9 @@ module lofa_search_lane
   logic                                  room;
   logic [ENTRIES-1:0]                    flood_waiting;
   logic [ENTRIES-1:0]                    flood_pick;
+  logic [EP_ID_BITS-1:0]                 pick_flood;
+  logic [TAG_BITS-1:0]                   pick_tag;
+  logic                                  pick_ingress;
   logic                                  push;
   logic                                  result_da;
   logic                                  push_entry_valid;
@@ -195,10 +211,11 @@ module lofa_search_lane
   logic [EP_ID_BITS-1:0]                 push_flood;
   logic [TAG_BITS-1:0]                   push_tag;
   logic                                  push_ingress;
-  logic                                  read_valid;
-  logic [1:0]                            read_bank;
   logic                                  check_valid;
   logic                                  endpoint_valid;
+  logic                                  endpoint_kind;
+  logic [ADDR_BITS-1:0]                  endpoint_addr;
+  logic [ADDR_BITS:0]                    check_source;
   logic                                  check_match;
   logic [ENDPOINT_BITS-1:0]              read_row;
   logic                                  retry;
@@ -211,7 +228,6 @@ module lofa_search_lane
   logic [ENTRIES-1:0]                    respond_pick;
   logic                                  respond_later;
   logic                                  respond_now;
-  logic [ENTRIES-1:0]                    tag_select;
   logic [TAG_BITS-1:0]                   select_tag;
 
   // credits
@@ -364,7 +380,7 @@ module lofa_search_lane
 
   assign refused = granted_ways & ~bank_granted;
 
-  // flight stage: the bank reads and compares
+  // flight stage: the banks read
   always_ff @(posedge clk) begin
     if (!rst_n)
       flight_valid <= '0;
@@ -375,33 +391,69 @@ module lofa_search_lane
   always_ff @(posedge clk) begin
     flight_entry <= granted_entry;
     flight_bank <= granted_bank;
-    for (int w = 0; w < 2; w++)
-      flight_select[w] <= 8'(1) << granted_bank[w];
     flight_row <= bank_row;
   end
 
-  // result stage: a key is never held in both ways, so at most one half hits; the compare result
-  // arrives late, so it is picked by a one-hot copy of the bank index
+  // compare stage: the banks compare and register their results; the entry's fields are selected
+  // here, so that the result stage starts from registers
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      compare_valid <= '0;
+    else
+      compare_valid <= flight_valid;
+  end
+
+  always_comb begin
+    compare_source = '0;
+    compare_sa = 1'b0;
+    compare_flood = '0;
+    compare_tag = '0;
+    compare_ingress = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      compare_source = compare_source | ({(ADDR_BITS + 1){compare_entry[e]}} & entry_word[e][WORD_SRC_KIND:WORD_DATA_LSB]);
+      compare_sa = compare_sa | (compare_entry[e] & entry_sa[e]);
+      compare_flood = compare_flood | ({EP_ID_BITS{compare_entry[e]}} & entry_word[e][WORD_DATA_LSB +: EP_ID_BITS]);
+      compare_tag = compare_tag | ({TAG_BITS{compare_entry[e]}} & entry_word[e][WORD_TAG_LSB +: TAG_BITS]);
+      compare_ingress = compare_ingress | (compare_entry[e] & entry_word[e][WORD_SRC_KIND]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_entry <= flight_entry;
+    compare_bank <= flight_bank;
+    for (int w = 0; w < 2; w++)
+      compare_select[w] <= 8'(1) << flight_bank[w];
+    compare_row <= flight_row;
+  end
+
+  // result stage: a key is never held in both ways, so at most one half hits; each bank result
+  // arrives from across the band, so it is picked by a one-hot copy of the bank index
   always_comb begin
     for (int w = 0; w < 2; w++)
-      arrive_hit[w] = flight_valid[w] & (|(bank_hit[w] & flight_select[w]));
+      arrive_hit[w] = compare_valid[w] & (|(bank_hit[w] & compare_select[w]));
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       result_valid <= '0;
     else
-      result_valid <= flight_valid;
+      result_valid <= compare_valid;
   end
 
+  // the entry is kept twice, so that the key select does not load the completion logic
   always_ff @(posedge clk) begin
-    result_entry <= flight_entry;
-    source_entry <= flight_entry;
+    result_entry <= compare_entry;
+    key_entry <= compare_entry;
+    result_source <= compare_source;
+    result_sa <= compare_sa;
+    result_flood <= compare_flood;
+    result_tag <= compare_tag;
+    result_ingress <= compare_ingress;
     way_hit <= arrive_hit;
     for (int w = 0; w < 2; w++)
-      way_row[w] <= bank_result[w][flight_bank[w]];
-    way_bank <= flight_bank;
-    way_index <= flight_row;
+      way_row[w] <= bank_result[w][compare_bank[w]];
+    way_bank <= compare_bank;
+    way_index <= compare_row;
   end
 
   // both halves are registered apart, so the late compare result selects nothing before the register
@@ -417,17 +469,12 @@ module lofa_search_lane
     logic [1:0] seen;
     seen = '0;
     result_live = 1'b0;
-    result_sa = 1'b0;
     result_key = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       result_live = result_live | (result_entry[e] & searching[e]);
-      result_sa = result_sa | (source_entry[e] & entry_sa[e]);
       seen = seen | ({2{result_entry[e]}} & ~pending[e] & ~out[e]);
-      result_key = result_key | ({KEY_BITS{result_entry[e]}} & entry_word[e][WORD_KEY_LSB +: KEY_BITS]);
+      result_key = result_key | ({KEY_BITS{key_entry[e]}} & entry_word[e][WORD_KEY_LSB +: KEY_BITS]);
     end
-    result_source = '0;
-    for (int e = 0; e < ENTRIES; e++)
-      result_source = result_source | ({(ADDR_BITS + 1){source_entry[e]}} & entry_word[e][WORD_SRC_KIND:WORD_DATA_LSB]);
     all_missed = &(seen | result_valid);
     complete = (|result_valid) & result_live & (result_hit | all_missed);
   end
@@ -488,16 +535,22 @@ module lofa_search_lane
   assign push_entry = result_da ? result_entry : flood_pick;
   assign push_hit = !retry_pending & result_da & result_hit;
 
+  // a finished DA search brings the fields taken at its compare stage; a waiting flood endpoint is read
+  // from its entry
   always_comb begin
-    entry_flood = '0;
-    entry_tag = '0;
-    entry_ingress = 1'b0;
+    pick_flood = '0;
+    pick_tag = '0;
+    pick_ingress = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      entry_flood = entry_flood | ({EP_ID_BITS{push_entry[e]}} & entry_word[e][WORD_DATA_LSB +: EP_ID_BITS]);
-      entry_tag = entry_tag | ({TAG_BITS{push_entry[e]}} & entry_word[e][WORD_TAG_LSB +: TAG_BITS]);
-      entry_ingress = entry_ingress | (push_entry[e] & entry_word[e][WORD_SRC_KIND]);
+      pick_flood = pick_flood | ({EP_ID_BITS{flood_pick[e]}} & entry_word[e][WORD_DATA_LSB +: EP_ID_BITS]);
+      pick_tag = pick_tag | ({TAG_BITS{flood_pick[e]}} & entry_word[e][WORD_TAG_LSB +: TAG_BITS]);
+      pick_ingress = pick_ingress | (flood_pick[e] & entry_word[e][WORD_SRC_KIND]);
     end
   end
+
+  assign entry_flood = result_da ? result_flood : pick_flood;
+  assign entry_tag = result_da ? result_tag : pick_tag;
+  assign entry_ingress = result_da ? result_ingress : pick_ingress;
 
   assign push_flood = retry_pending ? slot_flood[retry_slot] : entry_flood;
   assign push_tag = retry_pending ? slot_tag[retry_slot] : entry_tag;
@@ -588,49 +641,50 @@ module lofa_search_lane
       endpoint_request <= unserved_next[0];
   end
 
+  // a push lands in the request register when it becomes the oldest slot not yet served; the select
+  // leaves the push itself out, since with no push the register is not looked at
   always_ff @(posedge clk) begin
-    if (push & (slot_tail == request_next))
+    if ((slot_tail == request_next) & !slot_unserved[ENDPOINT_SLOTS-1])
       endpoint_id <= push_id;
     else
       endpoint_id <= slot_id[request_next];
   end
 
-  // endpoint read in flight, landing straight in the response registers
+  // endpoint read data, which arrives in the cycle that shows the request served, while the request
+  // register still holds its ID, and lands straight in the response registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
+    if (!rst_n)
       check_valid <= 1'b0;
-    end else begin
-      read_valid <= endpoint_served;
-      check_valid <= read_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    read_bank <= endpoint_id[EP_ID_BITS-1:8];
+    else
+      check_valid <= endpoint_served;
   end
 
   logic endpoint_clk;
 
   lofa_clock_gate u_endpoint_gate (
     .clk         (clk),
-    .enable      (read_valid),
+    .enable      (endpoint_served),
     .test_enable (test_enable),
     .gated_clk   (endpoint_clk)
   );
 
-  assign read_row = endpoint_data[read_bank];
+  assign read_row = endpoint_data[endpoint_id[EP_ID_BITS-1:8]];
 
+  // the check works on its own copy of the row, so that the response registers can stand near the
+  // slice; the slot being checked is always the oldest, so a copy of the head pointer takes its source
+  // along with the row, and the check compares two registers
   always_ff @(posedge endpoint_clk) begin
     endpoint_valid <= read_row[ENDPOINT_VALID];
+    endpoint_kind <= read_row[ENDPOINT_KIND];
+    endpoint_addr <= read_row[ENDPOINT_ADDR_LSB +: ADDR_BITS];
+    check_source <= slot_source[check_slot];
     rsp_ep_kind <= read_row[ENDPOINT_KIND];
     rsp_ep_addr <= read_row[ENDPOINT_ADDR_LSB +: ADDR_BITS];
     rsp_ep_nexthop <= read_row[MAC_BITS-1:0];
   end
 
-  // endpoint check of a hit: the row must be valid and hold the entry's source; the slot being
-  // checked is always the oldest, and a copy of the head pointer selects its source
-  assign check_match = endpoint_valid & ({rsp_ep_kind, rsp_ep_addr} == slot_source[check_slot]);
+  // endpoint check of a hit: the row must be valid and hold the entry's source
+  assign check_match = endpoint_valid & ({endpoint_kind, endpoint_addr} == check_source);
 
   assign retry = check_valid & slot_hit[slot_head] & !check_match;
   assign answer = check_valid & !retry;
@@ -653,12 +707,14 @@ module lofa_search_lane
   assign respond_pick = lowest(respond_waiting);
   assign respond_later = !check_valid & (|respond_waiting);
   assign respond_now = !check_valid & !(|respond_waiting) & complete_sa;
-  assign tag_select = (|respond_waiting) ? respond_pick : result_entry;
 
   always_comb begin
-    select_tag = '0;
-    for (int e = 0; e < ENTRIES; e++)
-      select_tag = select_tag | ({TAG_BITS{tag_select[e]}} & entry_word[e][WORD_TAG_LSB +: TAG_BITS]);
+    select_tag = result_tag;
+    if (|respond_waiting) begin
+      select_tag = '0;
+      for (int e = 0; e < ENTRIES; e++)
+        select_tag = select_tag | ({TAG_BITS{respond_pick[e]}} & entry_word[e][WORD_TAG_LSB +: TAG_BITS]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -672,7 +728,7 @@ module lofa_search_lane
     rsp_kind <= check_valid ? SEARCH_DA : SEARCH_SA;
     rsp_tag <= check_valid ? slot_tag[slot_head] : select_tag;
     rsp_hit <= check_valid & slot_hit[slot_head];
-    rsp_drop <= check_valid & (!endpoint_valid | (rsp_ep_kind == slot_ingress[slot_head]));
+    rsp_drop <= check_valid & (!endpoint_valid | (endpoint_kind == slot_ingress[slot_head]));
     rsp_ep_id <= slot_id[slot_head];
   end
 

@@ -66,16 +66,20 @@ module lofa_config
     EXECUTE,
     MAP_WAIT,
     EP_WAIT,
+    EP_READ,
     MAC_WAIT
   } state_t;
 
   state_t state;
 
   // command landing register
+  // the data lands beside the slice port and is copied into the working register while the command is
+  // decoded, because the working register feeds every slice and both tables
   logic                command_valid;
   logic [7:0]          opcode;
   logic [7:0]          target;
   logic [15:0]         index;
+  logic [ROW_BITS-1:0] command_data;
   logic [ROW_BITS-1:0] data;
 
   always_ff @(posedge clk) begin
@@ -90,7 +94,7 @@ module lofa_config
       opcode <= cfg_req_opcode;
       target <= cfg_req_target;
       index <= cfg_req_index;
-      data <= cfg_req_data;
+      command_data <= cfg_req_data;
     end
   end
 
@@ -125,6 +129,9 @@ module lofa_config
   logic       decode_index_ok;
   logic       decode_read_only;
   logic [2:0] decode_lane;
+  logic       command_ok;
+  logic       index_ok;
+  logic       write_read_only;
 
   always_comb begin
     decode_opcode_ok = (opcode == OP_WRITE) || (opcode == OP_READ);
@@ -142,6 +149,14 @@ module lofa_config
     decode_read_only = (target == TARGET_COUNTER) || ((target == TARGET_TOP_REG) && (index[2:0] >= 3'd2));
   end
 
+  // the checks are registered in the cycle after landing and give the status a cycle later, because the
+  // command lands beside slice 0 and the status is used across the block
+  always_ff @(posedge clk) begin
+    command_ok <= decode_opcode_ok && decode_target_ok;
+    index_ok <= decode_index_ok;
+    write_read_only <= (opcode == OP_WRITE) && decode_read_only;
+  end
+
   always_ff @(posedge clk) begin
     if (state == DECODE) begin
       is_write <= (opcode == OP_WRITE);
@@ -149,11 +164,11 @@ module lofa_config
                    (target == TARGET_SLICE_REG) || (target == TARGET_COUNTER);
       to_endpoint <= (target == TARGET_ENDPOINT);
       to_top <= (target == TARGET_TOP_REG);
-      if (!decode_opcode_ok || !decode_target_ok)
+      if (!command_ok)
         status <= STATUS_BAD_COMMAND;
-      else if (!decode_index_ok)
+      else if (!index_ok)
         status <= STATUS_BAD_INDEX;
-      else if ((opcode == OP_WRITE) && decode_read_only)
+      else if (write_read_only)
         status <= STATUS_BAD_COMMAND;
       else
         status <= STATUS_OK;
@@ -270,10 +285,21 @@ module lofa_config
     case (state)
       EXECUTE:  finish = (status != STATUS_OK) || to_top;
       MAP_WAIT: finish = answer_seen;
-      EP_WAIT:  finish = ep_done;
+      EP_WAIT:  finish = ep_done && is_write;
+      EP_READ:  finish = 1'b1;
       MAC_WAIT: finish = mac_done;
       default:  finish = 1'b0;
     endcase
+  end
+
+  // an endpoint read lands in the working data register first, since the endpoint banks are too far from
+  // the reply register for one cycle; the register loads while the read waits, so that its enable does
+  // not depend on the grant, and the last load is the read data
+  always_ff @(posedge clk) begin
+    if (state == DECODE)
+      data <= command_data;
+    else if (state == EP_WAIT && !is_write)
+      data <= ep_rdata[ROW_BITS*index[9:8] +: ROW_BITS];
   end
 
   always_ff @(posedge clk) begin
@@ -307,9 +333,11 @@ module lofa_config
             state <= IDLE;
         EP_WAIT:
           if (ep_done) begin
-            state <= IDLE;
+            state <= is_write ? IDLE : EP_READ;
             ep_valid <= 1'b0;
           end
+        EP_READ:
+          state <= IDLE;
         MAC_WAIT:
           if (mac_done) begin
             state <= IDLE;
@@ -332,7 +360,7 @@ module lofa_config
         case (state)
           EXECUTE:  cfg_rsp_data <= {96'd0, top_read_data};
           MAP_WAIT: cfg_rsp_data <= {64'd0, answer_data[answer_slice]};
-          EP_WAIT:  cfg_rsp_data <= ep_rdata[ROW_BITS*index[9:8] +: ROW_BITS];
+          EP_READ:  cfg_rsp_data <= data;
           default:  cfg_rsp_data <= mac_rdata;
         endcase
       end else begin

@@ -28,8 +28,6 @@ module lofa_endpoint_port
 );
 
   logic busy;
-  logic waiting;
-  logic written;
   logic owner_learn;
   logic finish;
   logic take_cfg;
@@ -37,16 +35,14 @@ module lofa_endpoint_port
   // the two sides take turns when both wait
   assign take_cfg = cfg_valid && (!learn_valid || owner_learn);
 
-  // a write finishes the cycle after its grant, to keep the bank arbitration out of the requesters
-  assign finish = written || (waiting && ep_rdata_valid);
+  // the grant comes a cycle after the bank access, with the read data, so a request finishes with it
+  assign finish = ep_valid && ep_grant && (ep_write || ep_rdata_valid);
   assign cfg_done = finish && !owner_learn;
   assign learn_done = finish && owner_learn;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      waiting <= 1'b0;
-      written <= 1'b0;
       owner_learn <= 1'b0;
       ep_valid <= 1'b0;
       ep_write <= 1'b0;
@@ -62,13 +58,8 @@ module lofa_endpoint_port
         ep_valid <= 1'b1;
         ep_write <= 1'b0;
       end
-    end else if (ep_valid && ep_grant) begin
-      ep_valid <= 1'b0;
-      waiting <= !ep_write;
-      written <= ep_write;
     end else if (finish) begin
-      waiting <= 1'b0;
-      written <= 1'b0;
+      ep_valid <= 1'b0;
       busy <= 1'b0;
     end
   end

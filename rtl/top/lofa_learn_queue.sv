@@ -183,8 +183,17 @@ module lofa_learn_queue
     assign entry[e] = stored;
   end
 
-  // head
-  assign head_valid = (space != 5'(DEPTH));
-  assign {head_event, head_key, head_src_kind, head_src_addr, head_bank, head_row} = entry[read_pointer];
+  // head, registered, so that the entry select stays inside the queue
+  // a pop shows in the head a cycle late, so the writer never looks at the queue in the cycle after it pops
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      head_valid <= 1'b0;
+    else
+      head_valid <= (space != 5'(DEPTH));
+  end
+
+  always_ff @(posedge clk) begin
+    {head_event, head_key, head_src_kind, head_src_addr, head_bank, head_row} <= entry[read_pointer];
+  end
 
 endmodule

@@ -203,8 +203,10 @@ module lofa_table_writer
     end
   end
 
+  // the fields load while the lookup waits, so that their enable does not depend on its answer, and the
+  // last load is the answer
   always_ff @(posedge clk) begin
-    if (ep_valid && ep_done)
+    if (ep_valid)
       for (int b = 0; b < 4; b++)
         ep_field[b] <= ep_rdata[ROW_BITS*b + EP_ADDR_LSB +: EP_FIELD_BITS];
   end
@@ -406,8 +408,7 @@ module lofa_table_writer
         end
         LOAD:
           if (dropped) begin
-            state <= IDLE;
-            follow <= 1'b1;
+            state <= FINISH;
           end else begin
             state <= FIRST_REQUEST;
             wr_valid <= 1'b1;

@@ -72,7 +72,10 @@ Beat 0 of a VXLAN frame is therefore in the transmit register 22 cycles after
 it was accepted, 21 cycles after it entered the receive register. The search
 step counts the slice's registers on the way out and back, and the search
 engine's run record gives its stages. A group C-DA makes no bank search, so
-its frame leaves a few cycles earlier.
+its frame leaves a few cycles earlier. An SA search takes 8 cycles without
+contention, one more than the plan's 7, because the compare is registered
+beside each bank; its answer only retires the request, so it sets no frame's
+latency.
 
 A PBB frame becomes VXLAN, whose lengths and checksum sit in beat 0, so it is
 held whole. It is released in the cycle its last beat leaves the parser,

@@ -66,13 +66,23 @@
     ],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=workload256",
+      "+test=one_endpoint",
+      "+test=frames",
+      "+test=backpressure",
+      "+test=config",
+      "+test=learning",
+      "+test=short",
+      "+test=reset",
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lofa_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": {

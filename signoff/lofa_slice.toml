@@ -17,6 +17,10 @@ sdc = ["constraints/lofa_slice_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# the top's tables, which the slice's bench runs around it
+[[macro]]
+name = "fakeram_256x128"
+
 [[timing.port]]
 name = "rx_*"
 input_ns = [0.0, 0.330]

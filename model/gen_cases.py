@@ -20,7 +20,7 @@ from lofa_model import (  # noqa: E402
     KIND_BMAC, KIND_VTEP, LANES, MASK32, MASK48, PBB, PBB_HEADER, TARGET_COUNTER, TARGET_ENDPOINT,
     TARGET_ISID_MAP, TARGET_MAC, TARGET_SLICE_REG, TARGET_TOP_REG, TARGET_VNI_MAP, VXLAN,
     VXLAN_HEADER, OP_READ, OP_WRITE, Model, config_frame, endpoint_entry, endpoint_row, get,
-    inner_frame, mac_entry, mac_key, mac_position, map_entry, map_row, pattern_byte,
+    inner_frame, mac_entry, mac_index, mac_key, mac_position, map_entry, map_row, pattern_byte,
     pbb_frame, put, vxlan_frame)
 
 OP_PHASE = 0x01
@@ -34,6 +34,8 @@ OP_WAIT_READY = 0x08
 OP_POLL = 0x09
 OP_NOTE = 0x0A
 OP_LANES = 0x0B
+OP_RESET_WAIT = 0x0C
+OP_TOTAL = 0x0D
 OP_FINISH = 0x0F
 OP_ENG_REGS = 0x10
 OP_ENG_SERVICE = 0x11
@@ -124,12 +126,26 @@ class Script:
     def wait_ready(self, timeout=4000):
         self.emit(word(OP_WAIT_READY, timeout))
 
-    def reset(self, which, core_cycles=3, ref_cycles=3, core_offset=0):
-        """Drive the resets; the core reset starts core_offset clk cycles after a ref_clk edge."""
-        self.emit(word(OP_RESET, (which << 48) | (core_cycles << 32) | (ref_cycles << 16) | core_offset),
-                  "reset %s" % {1: "core", 2: "reference", 3: "both"}[which])
+    def reset(self, which, core_cycles=3, ref_cycles=3, core_offset=0, wait=True):
+        """Drive the resets; the core reset starts core_offset clk cycles after a ref_clk edge.
+
+        Without wait, a reference reset alone runs on while the script goes on, until reset_wait."""
+        assert wait or which == RESET_REF
+        self.emit(word(OP_RESET, (int(not wait) << 50) | (which << 48) | (core_cycles << 32) | (ref_cycles << 16) |
+                       core_offset), "reset %s" % {1: "core", 2: "reference", 3: "both"}[which])
         if which & RESET_CORE:
             self.model.reset()
+
+    def reset_wait(self):
+        self.emit(word(OP_RESET_WAIT), "reset ends")
+
+    def total(self, commands, expected):
+        """Configuration reads whose data bits 31:0 must add up to expected (modulo 2**32)."""
+        self.emit(word(OP_TOTAL, (len(commands) << 32) | (expected & MASK32)), "sum of %d counts" % len(commands))
+        for frame in commands:
+            result = Model().receive(0, frame.data)
+            self.descriptor(OP_IN, 0, frame, flags=1)
+            self.reply(result.reply, result.reply_mask)
 
     def next_sequence(self):
         self.sequence = (self.sequence + 0x0101) & 0xFFFF
@@ -732,6 +748,12 @@ def directed_frames(script, site, frames, lane_offset=0, phase_args=None):
         if lane == 0 and get(frame.data, 12, 2) == 0x88B5:
             lane = 1
         phase.frame(lane, frame)
+    # PBB frames about the length limit on every lane: 1,600 bytes fill 25 beats
+    for lane in range(LANES):
+        for index, length in enumerate((1537, 1599, 1600, 1601, 1663, 1664, 1665)):
+            service = site.services[(lane + index) % 4]
+            phase.frame(lane, frames.pbb(service.isid, unknown + 0x100 + length, group_sa + 0x100 + 8 * lane + index,
+                                         length, ep["bmac_e"].address))
     # a configuration EtherType off lane 0 is no configuration frame
     phase.frame(LANES - 1, Frame(config_frame(OP_READ, TARGET_TOP_REG, 1, 0x7777), 0, 0x5A))
     # configuration mixed with traffic on lane 0
@@ -762,6 +784,14 @@ def busy_bank(script, site, frames, phase_args=None):
     candidate = 0x00005EC00000
     while len(keys) < 40:
         candidate += 1
+        # the 2048 C-MACs of a block share their upper key bits and so the distance between their banks in
+        # the two ways, so a block without the wanted distance is skipped whole
+        if candidate & 0x7FF == 0 or candidate == 0x00005EC00001:
+            distance = [(mac_index(0, mac_key(s.isid, candidate)) ^ mac_index(1, mac_key(s.isid, candidate))) >> 8
+                        for s in (s0, s1)]
+            if (target[0] ^ (target[1] - 8)) not in distance:
+                candidate |= 0x7FF
+                continue
         for service in (s0, s1):
             key = mac_key(service.isid, candidate)
             if mac_position(0, key)[0] == target[0] and mac_position(1, key)[0] == target[1]:
@@ -958,6 +988,8 @@ def run_learning(out):
     ep = site.endpoints
     s0, s1, s2, s3 = site.services
     frames = Frames(0x1EA)
+    # a B-MAC whose 48-bit address is vtep_a's, so that a station can move by its source kind alone
+    site.endpoint("bmac_h", KIND_BMAC, ep["vtep_a"].address, bank=3)
     script.note("tables")
     site.program(script)
     unknown = 0x00005EAB0000
@@ -977,7 +1009,9 @@ def run_learning(out):
     x_mac, y_mac, z_mac, w_mac, n_mac, g_mac, h_mac = (0x00005E0A0001, 0x00005E0A0002, 0x00005E0A0003,
                                                         0x00005E0A0004, 0x00005E0A0005, 0x00005E0A0006,
                                                         0x00005E0A0007)
+    k_mac = 0x00005E0A0008
     phase = script.phase()
+    phase.frame(0, frames.vxlan(s0.vni, unknown + 19, k_mac, 120, ep["vtep_a"].address))
     phase.frame(lane_of(1), frames.pbb(s0.isid, unknown + 1, x_mac, 200, ep["bmac_d"].address))
     phase.frame(lane_of(2), frames.vxlan(s0.vni, unknown + 2, y_mac, 300, ep["vtep_a"].address))
     phase.frame(lane_of(3), frames.vxlan(s1.vni, unknown + 3, z_mac, 150, ep["vtep_c"].address))
@@ -986,9 +1020,9 @@ def run_learning(out):
     phase.frame(lane_of(6), frames.pbb(s3.isid, unknown + 6, g_mac, 190, ep["bmac_e"].address))
     phase.frame(lane_of(7), frames.vxlan(s3.vni, unknown + 7, h_mac, 210, ep["vtep_d"].address))
     phase.end()
-    assert model.top_reg[2] == 6, model.top_reg
+    assert model.top_reg[2] == 7, model.top_reg
     phase = script.phase()
-    for service, mac in ((s0, x_mac), (s0, y_mac), (s1, z_mac), (s2, w_mac)):
+    for service, mac in ((s0, x_mac), (s0, y_mac), (s1, z_mac), (s2, w_mac), (s0, k_mac)):
         mac_read(phase, mac_key(service.isid, mac))
     for index in range(8):
         phase.read(TARGET_TOP_REG, index)
@@ -1015,10 +1049,11 @@ def run_learning(out):
     phase.frame(lane_of(3), frames.pbb(s1.isid, unknown + 9, z_mac, 170, ep["bmac_f"].address))
     phase.frame(lane_of(4), frames.vxlan(s1.vni, unknown + 10, static_s.cmac, 180, ep["vtep_a"].address))
     phase.frame(lane_of(5), frames.pbb(s2.isid, unknown + 11, w_mac, 190, ep["bmac_f"].address))
+    phase.frame(0, frames.pbb(s0.isid, unknown + 20, k_mac, 130, ep["bmac_h"].address))
     phase.end()
-    assert model.top_reg[3] == 3, model.top_reg
+    assert model.top_reg[3] == 4, model.top_reg
     phase = script.phase()
-    for service, mac in ((s0, x_mac), (s1, z_mac), (s2, w_mac), (s1, static_s.cmac)):
+    for service, mac in ((s0, x_mac), (s1, z_mac), (s2, w_mac), (s1, static_s.cmac), (s0, k_mac)):
         mac_read(phase, mac_key(service.isid, mac))
     phase.read(TARGET_TOP_REG, 3)
     phase.end()
@@ -1036,6 +1071,7 @@ def run_learning(out):
         phase.frame(lane, frames.pbb(s0.isid, x_mac, group_sa + 80 + lane, 96 + lane, ep["bmac_e"].address))
         phase.frame(lane, frames.vxlan(s0.vni, x_mac, group_sa + 96 + lane, 96 + lane, ep["vtep_a"].address))
         phase.frame(lane, frames.vxlan(s1.vni, static_s.cmac, group_sa + 112 + lane, 70, ep["vtep_a"].address))
+        phase.frame(lane, frames.vxlan(s0.vni, k_mac, group_sa + 160 + lane, 82 + lane, ep["vtep_b"].address))
     phase.end()
 
     # an endpoint replaced at the same ID: the entry's address no longer matches, so the frame floods
@@ -1098,6 +1134,8 @@ def run_learning(out):
     phase.read(TARGET_TOP_REG, 2)
     phase.end()
 
+    spread = spread_entries(script, site, frames)
+
     # aging: one sweep, with detectors of age 3 where any sweep order starts
     script.note("aging")
     # one sweep takes every age a step: learned entries from 0, written ones from 1, 2 and 3, and
@@ -1119,7 +1157,7 @@ def run_learning(out):
         phase.write(TARGET_MAC, (bank << 8) | row, mac_entry(1, static, age, key, ep["vtep_d"].id, KIND_VTEP,
                                                              ep["vtep_d"].address))
     phase.end()
-    sweep(script, len(detectors) + 1, model.top_reg[4])
+    sweep(script, len(detectors) + 1, model.top_reg[4], reference_reset=True)
     watched = [(s0, x_mac), (s0, y_mac), (s1, z_mac), (s2, w_mac), (s3, g_mac), (s1, static_s.cmac)]
     phase = script.phase()
     for service, mac in watched:
@@ -1144,6 +1182,7 @@ def run_learning(out):
     for mac, key, bank, row, age, static in written.values():
         phase.read(TARGET_MAC, (bank << 8) | row)
     phase.end()
+    spread_refresh(script, spread)
 
     # an aged-out C-MAC floods again
     phase = script.phase()
@@ -1171,6 +1210,7 @@ def run_learning(out):
     script.note("tables again after a core reset")
     script.reset(RESET_CORE)
     site.program(script)
+    overflow_burst(script, site, frames)
     writer_under_traffic(script, site, frames)
     race_phase(script, site, frames)
     script.finish()
@@ -1329,6 +1369,197 @@ def writer_under_traffic(script, site, frames):
     phase.end()
 
 
+class Draws:
+    """Xorshift draws, so that the cases do not hang on the library's generator."""
+
+    def __init__(self, seed):
+        self.state = (seed & MASK32) or 1
+
+    def bits(self, count):
+        value = 0
+        for _ in range((count + 31) // 32):
+            self.state = Engine.step(self.state)
+            value = (value << 32) | self.state
+        return value & ((1 << count) - 1)
+
+
+class Spread:
+    """A learned C-MAC of the spread set: its key, service, source endpoint and place."""
+
+    def __init__(self, key, service, source, way):
+        self.key = key
+        self.service = service
+        self.source = source
+        self.way = way
+        self.cmac = key & MASK48
+
+    def positions(self):
+        return {mac_position(0, self.key), mac_position(1, self.key)}
+
+
+def spread_entries(script, site, frames, per_bank=4):
+    """C-MACs learned into every bank of both ways, from every lane, then found from every lane.
+
+    Each bank gets one key per service: the four I-SIDs between them set every bit both ways, the
+    C-MAC bits of the second and fourth keys are the first and third keys' inverted (the group bit
+    stays 0), and so are their rows, so each bank compares every key bit and reads every row bit at
+    both values.  A learn goes to way 1 only when the key's way 0 row is taken, so each way 1 key
+    first gets a blocker learned in its way 0 row."""
+    model = script.model
+    ep = site.endpoints
+    draws = Draws(0x5A5E)
+    sources = {KIND_VTEP: [e for e in site.endpoints.values() if e.source and e.kind == KIND_VTEP],
+               KIND_BMAC: [e for e in site.endpoints.values() if e.source and e.kind == KIND_BMAC]}
+    taken = {(bank, row) for bank in range(16) for row in range(256) if model.mac[bank][row] >> 127}
+    high_mask = (1 << 37) - 1
+    group_bit = 1 << 29
+
+    def high_of(service, bits):
+        return (service.isid << 37) | (bits & high_mask & ~group_bit)
+
+    entries = []
+    blockers = []
+    for bank in range(16):
+        while True:
+            rows = [draws.bits(8), 0, draws.bits(8), 0]
+            rows[1], rows[3] = rows[0] ^ 0xFF, rows[2] ^ 0xFF
+            pattern = [draws.bits(37), 0, draws.bits(37), 0]
+            pattern[1], pattern[3] = ~pattern[0], ~pattern[2]
+            keys = [_key_at(bank, rows[i], high_of(site.services[i % 4], pattern[i])) for i in range(per_bank)]
+            places = {(bank, rows[i]) for i in range(per_bank)}
+            if len(places) < per_bank or places & taken:
+                continue
+            if bank < 8:
+                break
+            blocked = {mac_position(0, key) for key in keys}
+            if len(blocked) == per_bank and not blocked & (taken | places):
+                break
+        taken |= places
+        for index, key in enumerate(keys):
+            kind = KIND_VTEP if (bank + index) % 2 == 0 else KIND_BMAC
+            source = sources[kind][(bank // 2 + index) % len(sources[kind])]
+            entries.append(Spread(key, site.services[index % 4], source, bank >> 3))
+            if bank >= 8:
+                block_bank, block_row = mac_position(0, key)
+                taken.add((block_bank, block_row))
+                service = site.services[(index + 1) % 4]
+                block_key = _key_at(block_bank, block_row, high_of(service, draws.bits(37)))
+                blockers.append(Spread(block_key, service, sources[1 - kind][index % len(sources[1 - kind])], 0))
+
+    # learns, packed into phases that the queue holds and in which no two learns share a row
+    script.note("learning into every bank of both ways, from every lane")
+    group_sa = 0x01005E7A0000
+    sent = 0
+    for group in (blockers + [e for e in entries if e.way == 0], [e for e in entries if e.way == 1]):
+        phases = []
+        for entry in group:
+            for members in phases:
+                if len(members) < LEARN_QUEUE and not any(entry.positions() & other.positions() for other in members):
+                    members.append(entry)
+                    break
+            else:
+                phases.append([entry])
+        for members in phases:
+            phase = script.phase()
+            for entry in members:
+                lane = sent % LANES
+                length = 64 + (sent * 13) % 90
+                if entry.source.kind == KIND_VTEP:
+                    frame = frames.vxlan(entry.service.vni, 0xFFFFFFFFFFFF, entry.cmac, length, entry.source.address)
+                else:
+                    frame = frames.pbb(entry.service.isid, 0xFFFFFFFFFFFF, entry.cmac, length, entry.source.address)
+                phase.frame(lane, frame)
+                sent += 1
+            phase.end()
+    for entry in blockers + entries:
+        hit = model.mac_search(entry.key)
+        assert hit is not None and hit[0] == entry.way, "spread key %018x not learned into way %d" % (entry.key,
+                                                                                                      entry.way)
+
+    # every lane forwards to every learned key, the frame's kind opposite to the entry's source
+    script.note("forwarding to every bank from every lane")
+    every = entries + blockers
+    phase = script.phase()
+    for lane in range(LANES):
+        for index in range(len(every)):
+            entry = every[(index + lane * len(every) // LANES) % len(every)]
+            sa = group_sa + 0x1000 + lane * 0x100 + index
+            length = 64 + (lane * 29 + index * 17) % 120
+            if entry.source.kind == KIND_VTEP:
+                frame = frames.pbb(entry.service.isid, entry.cmac, sa, length, ep["bmac_e"].address)
+            else:
+                frame = frames.vxlan(entry.service.vni, entry.cmac, sa, length, ep["vtep_b"].address)
+            result = phase.frame(lane, frame)
+            assert result.kind == "forward" and not result.flooded
+    phase.end()
+    phase = script.phase()
+    phase.read(TARGET_TOP_REG, 2)
+    phase.end()
+    return entries
+
+
+def spread_refresh(script, spread):
+    """Refreshes, from every lane, of two entries of every bank whose rows are each other's inverse;
+    each row is read back at age 0, and a third entry of the bank that was not refreshed at age 1."""
+    model = script.model
+    script.note("refreshes in every bank, row bits both ways")
+    refreshed = [entry for index, entry in enumerate(spread) if index % 4 < 2]
+    kept = [entry for index, entry in enumerate(spread) if index % 4 == 2]
+    for entry in refreshed + kept:
+        hit = model.mac_search(entry.key)
+        assert hit is not None and hit[3]["age"] == 1, "spread key %018x is not at age 1" % entry.key
+    group_da = 0xFFFFFFFFFFFF
+    frames = Frames(0x5F5E)
+    for start in range(0, len(refreshed), LEARN_QUEUE):
+        phase = script.phase()
+        for index, entry in enumerate(refreshed[start:start + LEARN_QUEUE]):
+            lane = (start + index) % LANES
+            length = 70 + index * 7
+            if entry.source.kind == KIND_VTEP:
+                frame = frames.vxlan(entry.service.vni, group_da, entry.cmac, length, entry.source.address)
+            else:
+                frame = frames.pbb(entry.service.isid, group_da, entry.cmac, length, entry.source.address)
+            result = phase.frame(lane, frame)
+            assert result.actions and result.actions[0][0] == "refresh"
+        phase.end()
+    phase = script.phase()
+    for entry in refreshed + kept:
+        hit = model.mac_search(entry.key)
+        assert hit[3]["age"] == (0 if entry in refreshed else 1)
+        phase.read(TARGET_MAC, (hit[1] << 8) | hit[2])
+    phase.end()
+
+
+def overflow_burst(script, site, frames, per_lane=40):
+    """More learns at once than the queue holds, from every lane.  Their sources have no endpoint, so
+    every request is either lost (learn_overflow) or taken and dropped (learn_no_endpoint) and the
+    MAC table does not change; the two counts then add up to the number of requests."""
+    model = script.model
+    s0 = site.services[0]
+    assert not {5, 6} & model.top_unknown
+    script.note("learn queue overflow")
+    before = model.top_reg[5] + model.top_reg[6]
+    phase = script.phase(races=True)
+    requests = 0
+    for index in range(per_lane):
+        for lane in range(LANES):
+            cmac = 0x00005E900000 + (lane << 12) + index
+            assert model.mac_search(mac_key(s0.isid, cmac)) is None
+            if (index + lane) % 2:
+                frame = frames.pbb(s0.isid, 0xFFFFFFFFFFFF, cmac, 64, 0x00BB007F7F7F)
+            else:
+                frame = frames.vxlan(s0.vni, 0xFFFFFFFFFFFF, cmac, 64, 0x0A7F7F7F)
+            result = phase.frame(lane, frame)
+            assert result.kind == "forward" and result.actions[0][0] == "learn"
+            requests += 1
+    phase.end()
+    # the model takes every learn, so it has put all of them in learn_no_endpoint
+    assert model.top_reg[5] + model.top_reg[6] == before + requests
+    model.top_unknown |= {5, 6}
+    script.total([script.config(OP_READ, TARGET_TOP_REG, 5), script.config(OP_READ, TARGET_TOP_REG, 6)],
+                 before + requests)
+
+
 def lane_of(number):
     """A lane other than lane 0 where there are enough."""
     return 1 + (number - 1) % (LANES - 1)
@@ -1345,16 +1576,39 @@ def read_reply(frame, value):
     return bytes(reply)
 
 
-def sweep(script, detectors, aged_before):
+def sweep(script, detectors, aged_before, reference_reset=False):
     """Exactly one aging sweep: age_period 1 starts it at the next tick, and a large age_period, written
-    once the first expiry shows, keeps the next one off while this one runs to its end."""
+    once the first expiry shows, keeps the next one off while this one runs to its end.
+
+    With reference_reset, the tick that starts it is the first after a reference reset alone: none may
+    come while the reset lasts, and the divider restarts, so the first comes 256 reference cycles
+    (2,212 core cycles) after the reset ends, give or take the synchronizers."""
     model = script.model
-    phase = script.phase()
-    phase.write(TARGET_TOP_REG, 0, 1)
-    phase.end()
     probe = script.config(OP_READ, TARGET_TOP_REG, 4)
-    script.poll(probe, read_reply(probe, aged_before), bytes([0xFF] * 64), not_equal=True, timeout=20000,
-                interval=0)
+    if reference_reset:
+        script.note("reference reset alone, then the tick that starts a sweep")
+        phase = script.phase()
+        phase.write(TARGET_TOP_REG, 0, 0)
+        phase.end()
+        # the tick that the toggle's return may give falls while age_period is still 0
+        script.reset(RESET_REF, ref_cycles=600, wait=False)
+        script.wait(150)
+        phase = script.phase()
+        phase.write(TARGET_TOP_REG, 0, 1)
+        phase.read(TARGET_TOP_REG, 4)
+        phase.end()
+        script.reset_wait()
+        phase = script.phase()
+        phase.read(TARGET_TOP_REG, 4, at=1800)
+        phase.end(quiet=0)
+        script.poll(probe, read_reply(probe, aged_before), bytes([0xFF] * 64), not_equal=True, timeout=1000,
+                    interval=0)
+    else:
+        phase = script.phase()
+        phase.write(TARGET_TOP_REG, 0, 1)
+        phase.end()
+        script.poll(probe, read_reply(probe, aged_before), bytes([0xFF] * 64), not_equal=True, timeout=20000,
+                    interval=0)
     phase = script.phase()
     phase.write(TARGET_TOP_REG, 0, MASK32)
     phase.end()

@@ -23,6 +23,8 @@ module lofa_iwf_tb;
   localparam logic [7:0] OP_POLL = 8'h09;
   localparam logic [7:0] OP_NOTE = 8'h0A;
   localparam logic [7:0] OP_LANES = 8'h0B;
+  localparam logic [7:0] OP_RESET_WAIT = 8'h0C;
+  localparam logic [7:0] OP_TOTAL = 8'h0D;
   localparam logic [7:0] OP_FINISH = 8'h0F;
   localparam logic [7:0] OP_ENG_REGS = 8'h10;
   localparam logic [7:0] OP_ENG_SERVICE = 8'h11;
@@ -967,6 +969,28 @@ module lofa_iwf_tb;
     repeat (quiet) @(negedge clk);
   endtask
 
+  // sends a copy of a configuration command and returns its reply
+  task automatic exchange(int command, longint start, int timeout, output logic [511:0] beat);
+    int d;
+    d = allocate();
+    d_len[d] = d_len[command];
+    d_base[d] = d_base[command];
+    d_seed[d] = d_seed[command];
+    d_beat0[d] = d_beat0[command];
+    d_source[d] = d_source[command];
+    poll_got = 1'b0;
+    poll_active = 1'b1;
+    push_in(0, d);
+    while (!poll_got) begin
+      @(negedge clk);
+      if (cycle - start > longint'(timeout))
+        fail_now($sformatf("command at script word %0d: no reply", d_source[command]));
+    end
+    wait_idle(1000, "configuration reply");
+    poll_active = 1'b0;
+    beat = poll_beat;
+  endtask
+
   task automatic run_poll();
     logic [63:0] head;
     logic [511:0] expected;
@@ -993,23 +1017,7 @@ module lofa_iwf_tb;
     start = cycle;
     forever begin
       bit match;
-      int d;
-      d = allocate();
-      d_len[d] = d_len[command];
-      d_base[d] = d_base[command];
-      d_seed[d] = d_seed[command];
-      d_beat0[d] = d_beat0[command];
-      d_source[d] = d_source[command];
-      poll_got = 1'b0;
-      poll_active = 1'b1;
-      push_in(0, d);
-      while (!poll_got) begin
-        @(negedge clk);
-        if (cycle - start > longint'(timeout))
-          fail_now($sformatf("poll at script word %0d: no reply", d_source[command]));
-      end
-      wait_idle(1000, "poll reply");
-      poll_active = 1'b0;
+      exchange(command, start, timeout, poll_beat);
       match = ((poll_beat ^ expected) & mask) == '0;
       if (verbose > 0)
         $display("poll at cycle %0d reads %h", cycle, poll_beat[511:224]);
@@ -1023,6 +1031,46 @@ module lofa_iwf_tb;
       repeat (interval) @(negedge clk);
     end
     d_busy[command] = 1'b0;
+  endtask
+
+  // counters whose sum is known where each alone is not: data bits 31:0 (bytes 32 to 35) of every reply
+  // are added, and the rest of each reply is matched
+  task automatic run_total();
+    logic [63:0] head;
+    logic [31:0] expected;
+    logic [31:0] total;
+    string values;
+    int count;
+    head = script[pc];
+    pc++;
+    count = int'(head[47:32]);
+    expected = head[31:0];
+    total = '0;
+    values = "";
+    set_modes(100, 0);
+    for (int i = 0; i < count; i++) begin
+      logic [511:0] beat;
+      logic [511:0] mask;
+      int command;
+      int reply;
+      int lane;
+      int flags;
+      read_descriptor(command, lane, flags, 0);
+      read_reply(reply);
+      exchange(command, cycle, 4000, beat);
+      mask = d_mask0[reply];
+      mask[255:224] = 32'd0;
+      if (((beat ^ d_beat0[reply]) & mask) != '0)
+        message($sformatf("reply to the command at script word %0d: %h\n  expected %h", d_source[command], beat,
+                          d_beat0[reply]));
+      total = total + beat[255:224];
+      values = {values, $sformatf(" %0d", beat[255:224])};
+      d_busy[command] = 1'b0;
+      d_busy[reply] = 1'b0;
+    end
+    $display("counts%s, total %0d", values, total);
+    if (total != expected)
+      message($sformatf("counts add up to %0d, expected %0d", total, expected));
   endtask
 
   task automatic core_reset_start();
@@ -1063,8 +1111,11 @@ module lofa_iwf_tb;
     core_request_offset = offset;
     ref_request = reference;
     core_request = core;
-    wait (!ref_request && !core_request);
-    @(negedge clk);
+    // a reference reset alone may be left running while the script goes on
+    if (!head[50]) begin
+      wait (!ref_request && !core_request);
+      @(negedge clk);
+    end
   endtask
 
   // the two resets run on their own clocks, each from a request of the script
@@ -1429,6 +1480,14 @@ module lofa_iwf_tb;
           repeat (count) @(negedge clk);
         end
         OP_RESET: run_reset();
+        OP_RESET_WAIT: begin
+          pc++;
+          wait (!ref_request && !core_request);
+          if (verbose > 0)
+            $display("reset ends at cycle %0d", cycle);
+          @(negedge clk);
+        end
+        OP_TOTAL: run_total();
         OP_WAIT_READY: run_wait_ready();
         OP_POLL: run_poll();
         OP_LANES: begin

@@ -34,6 +34,7 @@ slice_function=$!
 flow_ok=1
 run lofa_slice.synth make synth-lofa_slice || flow_ok=0
 [ $flow_ok = 1 ] && { run lofa_slice.placed make lofa_slice-placed NUM_CORES=8 || flow_ok=0; }
+[ $flow_ok = 1 ] && { run lofa_slice.views make lofa_slice-views NUM_CORES=8 || flow_ok=0; }
 [ $flow_ok = 1 ] && { run lofa_iwf.synth make synth-lofa_iwf || flow_ok=0; }
 [ $flow_ok = 1 ] && { run lofa_iwf.placed make lofa_iwf-placed NUM_CORES=8 || flow_ok=0; }
 [ $flow_ok = 1 ] || failed+=(flow)

@@ -41,10 +41,17 @@ run lofa_slice.synth make synth-lofa_slice || flow_ok=0
 
 # placed levels
 if [ $flow_ok = 1 ]; then
-  checks=(lofa_slice-early lofa_iwf-early eqcheck-lofa_slice eqcheck-lofa_iwf check-floorplan)
+  # the floorplan check goes first, alone, since it walks the flow's stamps; the rest read finished files
+  run check-floorplan make check-floorplan || failed+=(check-floorplan)
+  checks=(lofa_slice.early lofa_iwf.early eqcheck-lofa_slice eqcheck-lofa_iwf)
   pids=()
-  for check in "${checks[@]}"; do
-    run $check make $check &
+  for level in lofa_slice lofa_iwf; do
+    run $level.early signoff run signoff/$level.toml --early build/$level/placed/placed.def \
+      --out build/$level/early &
+    pids+=($!)
+  done
+  for level in lofa_slice lofa_iwf; do
+    run eqcheck-$level make eqcheck-$level &
     pids+=($!)
   done
   for index in "${!checks[@]}"; do

@@ -13,5 +13,6 @@ slice, 2 lanes             synthesis  -98 / -5,192     n/a        n/a       n/a 
 slice, 1 lane              synthesis  -13 / -63        n/a        n/a       n/a          16,073    54,801      slice-cell-count.rst
 slice, 32-word FIFO        placed     -4.6 / -4.6      10.8       0         not routed   19,870    see record  slice-placement.rst
 top, first netlist         placed     -439 / -102,608  12.5       0         not routed   n/a       85,205      top-placement.rst
-slice, 48-word FIFO        placed     -4.3 / -4.3      see record 0         not routed   23,933    see record  slice-placement.rst
+slice, 48-word FIFO        placed     -4.3 / -4.3      10.0       0         not routed   23,933    87,980      slice-placement.rst
+top, banks registered      placed     -262 / -27,120   11.1       1,883     not routed   n/a       101,141     top-placement.rst
 =========================  =========  ===============  =========  ========  ===========  ========  ==========  ===========================

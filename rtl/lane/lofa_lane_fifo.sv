@@ -43,20 +43,37 @@ module lofa_lane_fifo
 
   assign write_word = {write_eop, write_empty, write_data};
 
-  // one clock gate per entry, selected by a one-hot write pointer
+  // clock gates per entry, selected by a one-hot write pointer
+  // each gate clocks at most GATE_BITS registers, so that it can stand among them and its branch
+  // joins the tree near the free registers; one gate for a whole word would need its own tree
+  localparam int GATE_BITS = 32;
+  localparam int GATES = (WORD_BITS + GATE_BITS - 1) / GATE_BITS;
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic                 gated_clk;
+    logic                 write_enable;
     logic [WORD_BITS-1:0] word;
 
-    lofa_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write_valid && write_select[i]),
-      .test_enable (test_enable),
-      .gated_clk   (gated_clk)
-    );
+    assign write_enable = write_valid && write_select[i];
 
-    always_ff @(posedge gated_clk) begin
-      word <= write_word;
+    for (genvar g = 0; g < GATES; g++) begin : g_part
+      localparam int LOW = g * GATE_BITS;
+      localparam int HIGH = (LOW + GATE_BITS < WORD_BITS ? LOW + GATE_BITS : WORD_BITS) - 1;
+
+      logic                gated_clk;
+      logic [HIGH:LOW]     part;
+
+      lofa_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_enable),
+        .test_enable (test_enable),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        part <= write_word[HIGH:LOW];
+      end
+
+      assign word[HIGH:LOW] = part;
     end
 
     assign entry_read[i] = word & {WORD_BITS{read_select[i]}};

@@ -54,8 +54,10 @@ foreach index {0 1 2 3} orient {R0 R0 MX MX} {
 
 # band SRAMs
 # way 0 with endpoint banks 0 and 1 along the band's south edge, way 1 with endpoint banks 2 and 3 along its north
-# edge, each bank above its partner of the other way; the endpoint pairs stand in the middle of each row, and every
-# pair faces its pins (west edge of N) across a channel that holds the compare logic
+# edge, each bank above its partner of the other way; every pair faces its pins (west edge of N) across a channel
+# that holds the logic of both banks, and the pairs share the rest of the width equally
+# the endpoint pairs stand in the middle of each row, and their channel is wider, so that with the strip between the
+# rows it forms a column for the table writer, the learn queue and the configuration unit
 set south_row [concat [lmap index {0 1 2 3} {dict get $mac_banks $index}] [dict get $endpoint_banks 0] \
   [dict get $endpoint_banks 1] [lmap index {4 5 6 7} {dict get $mac_banks $index}]]
 set north_row [concat [lmap index {8 9 10 11} {dict get $mac_banks $index}] [dict get $endpoint_banks 2] \
@@ -63,16 +65,24 @@ set north_row [concat [lmap index {8 9 10 11} {dict get $mac_banks $index}] [dic
 set bank_master [[lindex $south_row 0] getMaster]
 set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
-set pair_channel $::env(MACRO_PAIR_CHANNEL)
+set channels [list $::env(MACRO_PAIR_CHANNEL) $::env(MACRO_PAIR_CHANNEL) $::env(ENDPOINT_PAIR_CHANNEL) \
+  $::env(MACRO_PAIR_CHANNEL) $::env(MACRO_PAIR_CHANNEL)]
+set gap [expr {double($slice_width)}]
+foreach channel $channels {
+  set gap [expr {$gap - 2 * $bank_width - $channel}]
+}
+set gap [expr {$gap / [llength $channels]}]
+puts [format "band pairs %.3f um apart" $gap]
+
 set x_step [expr {8 * [microns [[lindex [$block getRows] 0] getSpacing]]}]
-set pairs 5
 foreach row [list $south_row $north_row] y [list $band_bottom [expr {$band_top - $bank_height}]] {
-  for {set pair 0} {$pair < $pairs} {incr pair} {
-    set center [expr {$strip + $slice_width * (2 * $pair + 1) / (2.0 * $pairs)}]
-    set west_x [expr {round(($center - $pair_channel / 2.0 - $bank_width) / $x_step) * $x_step}]
-    set east_x [expr {round(($center + $pair_channel / 2.0) / $x_step) * $x_step}]
-    place_macro -macro_name [[lindex $row [expr {2 * $pair}]] getName] -location "$west_x $y" -orientation MY
-    place_macro -macro_name [[lindex $row [expr {2 * $pair + 1}]] getName] -location "$east_x $y" -orientation R0
+  set x [expr {$strip + $gap / 2}]
+  foreach channel $channels {west east} $row {
+    set west_x [expr {round($x / $x_step) * $x_step}]
+    set east_x [expr {round(($x + $bank_width + $channel) / $x_step) * $x_step}]
+    place_macro -macro_name [$west getName] -location "$west_x $y" -orientation MY
+    place_macro -macro_name [$east getName] -location "$east_x $y" -orientation R0
+    set x [expr {$x + 2 * $bank_width + $channel + $gap}]
   }
 }
 
@@ -123,6 +133,27 @@ foreach bterm [$block getBTerms] {
     error "floorplan: port [$bterm getName] has no place"
   }
 }
+
+# long nets
+# the slices leave only M7 free above them, so the nets of slices 0 and 3, which cross slices 1 and 2 to reach the
+# band, and the scan nets, which run between the south edge and every slice, are kept off the lowest layers, and
+# estimates and repair price them as the long wires they are; the clock, scan enable and test mode become trees
+# later, and the lane ports only cross the strips
+set long_nets {}
+foreach index {0 3} {
+  foreach iterm [[dict get $slices $index] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [regexp {^(clk|scan_en|test_mode|rx_|tx_)} [[$iterm getMTerm] getName]]} continue
+    dict set long_nets [$net getName] 1
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    dict set long_nets [[$bterm getNet] getName] 1
+  }
+}
+set_net_routing -layers $::env(LONG_NET_LAYERS) [get_nets [dict keys $long_nets]]
+puts "[dict size $long_nets] long nets on $::env(LONG_NET_LAYERS)"
 
 write_db $out/floorplan.odb
 write_def $out/floorplan.def

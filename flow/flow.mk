@@ -1,13 +1,13 @@
 FLOW_DIR ?= flow
 FLOW_LEVELS ?= lofa_slice lofa_iwf
-FLOW_STAGES := floorplan scan power place stitch placed
+FLOW_STAGES := floorplan scan power place stitch placed cts cts_repair global_route route final
 OPENROAD_EXE ?= openroad
 PICTURE_EXE ?= openroad
 NUM_CORES ?= 8
 
 ifndef DESIGN_NAME
 
-level_goals := $(FLOW_STAGES) views picture congestion early check-floorplan clean
+level_goals := $(FLOW_STAGES) gds final_views views picture congestion early check-floorplan clean
 level_targets := $(foreach level,$(FLOW_LEVELS),$(addprefix $(level)-,$(level_goals)))
 
 .PHONY: placed pictures congestion early check-floorplan check-floorplan-bad $(level_targets)
@@ -58,7 +58,7 @@ ADDITIONAL_LEFS = $(MACRO_LEFS)
 export DESIGN_NAME FLOW_DIR FLOW_HOOKS NUM_CORES PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS PLACE_SITE TAP_CELL_NAME \
   MAKE_TRACKS SET_RC_TCL SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS SYNTH_NETLIST SDC_FILE \
   SCAN_SWAP_TCL SCAN_STITCH_TCL CORNERS \
-  $(FLOORPLAN_VARS) $(POWER_VARS) $(PLACE_VARS) $(REPAIR_VARS)
+  $(FLOORPLAN_VARS) $(POWER_VARS) $(PLACE_VARS) $(REPAIR_VARS) $(CTS_VARS) $(GRT_VARS) $(ROUTE_VARS) $(FINAL_VARS)
 
 SDC_DEPENDS ?= $(SDC_FILE) $(wildcard constraints/$(DESIGN_NAME)_ports.sdc)
 COMMON_INPUTS = $(FLOW_DIR)/load.tcl $(SDC_DEPENDS) $(BLOCK_VIEWS)
@@ -84,7 +84,7 @@ define run_stage
 	@echo "$(DESIGN_NAME): $(1) done in $$(cat $(BUILD_DIR)/$(1)/time.txt)"
 endef
 
-.PHONY: FORCE $(FLOW_STAGES) views picture congestion early check-floorplan clean
+.PHONY: FORCE $(FLOW_STAGES) gds final_views views picture congestion early check-floorplan clean
 FORCE:
 
 floorplan: $(BUILD_DIR)/floorplan/floorplan.odb
@@ -93,6 +93,11 @@ power: $(BUILD_DIR)/power/power.odb
 place: $(BUILD_DIR)/place/place.odb
 stitch: $(BUILD_DIR)/stitch/stitch.odb
 placed: $(BUILD_DIR)/placed/placed.odb
+cts: $(BUILD_DIR)/cts/cts.odb
+cts_repair: $(BUILD_DIR)/cts_repair/cts_repair.odb
+global_route: $(BUILD_DIR)/global_route/global_route.odb
+route: $(BUILD_DIR)/route/route.odb
+final: $(BUILD_DIR)/final/final.odb
 
 # the top's floorplan needs the slice's views
 ifneq ($(DESIGN_NAME),lofa_slice)
@@ -149,6 +154,92 @@ $(BUILD_DIR)/placed/inputs.sha: FORCE | $(BUILD_DIR)/stitch/stitch.odb
 
 $(BUILD_DIR)/placed/placed.odb: $(BUILD_DIR)/placed/inputs.sha
 	$(call run_stage,placed,$(FLOW_DIR)/repair.tcl,$(BUILD_DIR)/stitch/stitch.odb)
+
+# clock tree
+CTS_SCRIPTS = $(FLOW_DIR)/cts_constraints.tcl $(FLOW_DIR)/cts_report.tcl
+
+$(BUILD_DIR)/cts/inputs.sha: FORCE | $(BUILD_DIR)/placed/placed.odb
+	$(call stamp,$(BUILD_DIR)/placed/placed.odb $(COMMON_INPUTS) $(FLOW_DIR)/cts.tcl $(CTS_SCRIPTS) $(call hook,cts),\
+	  $(COMMON_SETTINGS) $(foreach name,$(PLACE_VARS) $(CTS_VARS),$(name)=$($(name))))
+
+$(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.sha
+	$(call run_stage,cts,$(FLOW_DIR)/cts.tcl,$(BUILD_DIR)/placed/placed.odb)
+
+# repair behind the tree
+$(BUILD_DIR)/cts_repair/inputs.sha: FORCE | $(BUILD_DIR)/cts/cts.odb
+	$(call stamp,$(BUILD_DIR)/cts/cts.odb $(COMMON_INPUTS) $(FLOW_DIR)/cts_repair.tcl $(CTS_SCRIPTS) $(call hook,cts_repair),\
+	  $(COMMON_SETTINGS) $(foreach name,$(PLACE_VARS) $(CTS_VARS) $(REPAIR_VARS),$(name)=$($(name))))
+
+$(BUILD_DIR)/cts_repair/cts_repair.odb: $(BUILD_DIR)/cts_repair/inputs.sha
+	$(call run_stage,cts_repair,$(FLOW_DIR)/cts_repair.tcl,$(BUILD_DIR)/cts/cts.odb)
+
+# global route with repair
+$(BUILD_DIR)/global_route/inputs.sha: FORCE | $(BUILD_DIR)/cts_repair/cts_repair.odb
+	$(call stamp,$(BUILD_DIR)/cts_repair/cts_repair.odb $(COMMON_INPUTS) $(FLOW_DIR)/route_global.tcl $(CTS_SCRIPTS) \
+	  $(call hook,global_route),\
+	  $(COMMON_SETTINGS) $(foreach name,$(PLACE_VARS) $(CTS_VARS) $(REPAIR_VARS) $(GRT_VARS),$(name)=$($(name))))
+
+$(BUILD_DIR)/global_route/global_route.odb: $(BUILD_DIR)/global_route/inputs.sha
+	$(call run_stage,global_route,$(FLOW_DIR)/route_global.tcl,$(BUILD_DIR)/cts_repair/cts_repair.odb)
+
+# detailed route
+$(BUILD_DIR)/route/inputs.sha: FORCE | $(BUILD_DIR)/global_route/global_route.odb
+	$(call stamp,$(BUILD_DIR)/global_route/global_route.odb $(COMMON_INPUTS) $(FLOW_DIR)/route_detail.tcl $(call hook,route),\
+	  $(COMMON_SETTINGS) $(foreach name,$(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS),$(name)=$($(name))))
+
+$(BUILD_DIR)/route/route.odb: $(BUILD_DIR)/route/inputs.sha
+	$(call run_stage,route,$(FLOW_DIR)/route_detail.tcl,$(BUILD_DIR)/global_route/global_route.odb)
+
+# fill, final database and extraction
+$(BUILD_DIR)/final/inputs.sha: FORCE | $(BUILD_DIR)/route/route.odb
+	$(call stamp,$(BUILD_DIR)/route/route.odb $(COMMON_INPUTS) $(FLOW_DIR)/final.tcl $(CTS_SCRIPTS) $(call hook,final),\
+	  $(COMMON_SETTINGS) $(foreach name,$(PLACE_VARS) $(CTS_VARS) $(FINAL_VARS),$(name)=$($(name))))
+
+$(BUILD_DIR)/final/final.odb: $(BUILD_DIR)/final/inputs.sha
+	$(call run_stage,final,$(FLOW_DIR)/final.tcl,$(BUILD_DIR)/route/route.odb)
+
+$(BUILD_DIR)/final/final.def $(BUILD_DIR)/final/final.spef: $(BUILD_DIR)/final/final.odb
+
+# GDS, the routed DEF with the cells' layouts
+PYTHON_EXE ?= python3
+GDS_SETTINGS = $(GDS_TECH) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(GDS_FILES) $(GDS_ALLOW_EMPTY)
+
+gds: $(BUILD_DIR)/final/final.gds
+
+$(BUILD_DIR)/final/gds_inputs.sha: FORCE | $(BUILD_DIR)/final/final.def
+	$(call stamp,$(BUILD_DIR)/final/final.def $(FLOW_DIR)/gds.py $(GDS_TECH) $(GDS_FILES),$(GDS_SETTINGS))
+
+$(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/gds_inputs.sha
+	@echo "$(DESIGN_NAME): gds"
+	@/usr/bin/time -f "%e s, %M kB" -o $(BUILD_DIR)/final/time_gds.txt \
+	  $(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $(BUILD_DIR)/final/final.def --tech $(GDS_TECH) \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) $(foreach gds,$(GDS_FILES),--cells $(gds)) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(BUILD_DIR)/final/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/final/gds.log; rm -f $@; exit 1; }
+	@echo "$(DESIGN_NAME): gds done in $$(cat $(BUILD_DIR)/final/time_gds.txt)"
+
+# abstract views of the routed block, one session a corner as for the placed views
+FINAL_VIEWS_DIR = $(BUILD_DIR)/final_views
+FINAL_VIEW_FILES = $(FINAL_VIEWS_DIR)/$(DESIGN_NAME).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+final_views: $(FINAL_VIEWS_DIR)/views.done
+
+$(FINAL_VIEWS_DIR)/inputs.sha: FORCE | $(BUILD_DIR)/final/final.odb
+	$(call stamp,$(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/final.spef $(COMMON_INPUTS) $(FLOW_DIR)/final_views.tcl \
+	  $(FLOW_DIR)/cts_constraints.tcl $(call hook,final_views),\
+	  $(COMMON_SETTINGS) $(VIEW_CORNERS) $(foreach name,$(PLACE_VARS) $(CTS_VARS),$(name)=$($(name))))
+
+$(FINAL_VIEWS_DIR)/views.done: $(FINAL_VIEWS_DIR)/inputs.sha
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "$(DESIGN_NAME): final views, $$corner"; \
+	  STAGE=final_views STAGE_DIR=$(FINAL_VIEWS_DIR) LOAD_DB=$(BUILD_DIR)/final/final.odb SPEF_FILE=$(BUILD_DIR)/final/final.spef \
+	    NO_PORT_DRIVERS=1 CORNERS=$$corner /usr/bin/time -f "%e s, %M kB" -o $(FINAL_VIEWS_DIR)/time_$$corner.txt \
+	    $(OPENROAD_EXE) -no_init -exit $(FLOW_DIR)/final_views.tcl > $(FINAL_VIEWS_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -n 30 $(FINAL_VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(FINAL_VIEW_FILES) > /dev/null
+	@touch $@
 
 # abstract views
 # one session a corner, from constraints without port drivers, so that no view takes the clock port's
@@ -211,6 +302,7 @@ check-floorplan: $(BUILD_DIR)/placed/placed.def
 	  --settings $(BUILD_DIR)/check/settings.json $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),--lef $(lef))
 
 clean:
-	rm -rf $(foreach stage,$(FLOW_STAGES),$(BUILD_DIR)/$(stage)) $(VIEWS_DIR) $(BUILD_DIR)/early $(BUILD_DIR)/check
+	rm -rf $(foreach stage,$(FLOW_STAGES),$(BUILD_DIR)/$(stage)) $(VIEWS_DIR) $(FINAL_VIEWS_DIR) $(BUILD_DIR)/early \
+	  $(BUILD_DIR)/check
 
 endif

@@ -28,7 +28,7 @@ lofa_iwf_BOX_LEFS = $(SLICE_VIEW_LEF)
 EQUIV_WALL_S ?= 3600
 lofa_slice_CLOCKS = clk
 lofa_iwf_CLOCKS = clk ref_clk
-lofa_slice_FINAL_NETLIST ?= $(BUILD)/lofa_slice/placed/placed.def
+lofa_slice_FINAL_NETLIST ?= $(BUILD)/lofa_slice/final/final.def
 lofa_iwf_FINAL_NETLIST ?= $(BUILD)/lofa_iwf/placed/placed.def
 
 define level_rules

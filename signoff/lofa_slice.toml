@@ -6,6 +6,13 @@ synth = "build/lofa_slice/synth/synth.v"
 def = "build/lofa_slice/final/final.def"
 gds = "build/lofa_slice/final/final.gds"
 
+# scan chains are stitched by location after placement; the RTL ties the scan outputs low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lofa_slice_func.sdc"]

@@ -1,8 +1,10 @@
 source $::env(FLOW_DIR)/load.tcl
 
 set corner $::env(CORNERS)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
+read_spef $::env(SPEF_FILE)
+source $::env(FLOW_DIR)/cts_constraints.tcl
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef

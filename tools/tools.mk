@@ -40,10 +40,10 @@ $(BUILD)/$(1)/synth/synth.v: $$($(1)_RTL) constraints/$(1)_func.sdc constraints/
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(SYNTH_TOOL) tools/synth.tcl 2>&1 | tee $$(@D)/synth.log
 
-.PHONY: synth-$(1) eqcheck-$(1)
+.PHONY: synth-$(1) equiv-$(1)
 synth-$(1): $(BUILD)/$(1)/synth/synth.v
 
-eqcheck-$(1): $(BUILD)/$(1)/synth/synth.v $$($(1)_FINAL_NETLIST)
+equiv-$(1): $(BUILD)/$(1)/synth/synth.v $$($(1)_FINAL_NETLIST)
 	BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_THREADS=$(SYNTH_THREADS) \
 	LEVEL=$(1) CLOCKS="$($(1)_CLOCKS)" RTL="$$($(1)_RTL)" BOXES="$$($(1)_BOXES)" BOX_LEFS="$$($(1)_BOX_LEFS)" \
 	NETLIST=$$($(1)_FINAL_NETLIST) tools/eqcheck.sh
@@ -51,6 +51,6 @@ endef
 
 $(foreach level,lofa_slice lofa_iwf,$(eval $(call level_rules,$(level))))
 
-.PHONY: synth eqcheck
+.PHONY: synth equiv
 synth: synth-lofa_slice synth-lofa_iwf
-eqcheck: eqcheck-lofa_slice eqcheck-lofa_iwf
+equiv: equiv-lofa_slice equiv-lofa_iwf

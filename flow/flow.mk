@@ -7,10 +7,10 @@ NUM_CORES ?= 8
 
 ifndef DESIGN_NAME
 
-level_goals := $(FLOW_STAGES) gds final_views views picture congestion early check-floorplan clean
+level_goals := $(FLOW_STAGES) gds views flow-result picture congestion early check-floorplan clean
 level_targets := $(foreach level,$(FLOW_LEVELS),$(addprefix $(level)-,$(level_goals)))
 
-.PHONY: placed pictures congestion early check-floorplan check-floorplan-bad $(level_targets)
+.PHONY: placed pictures congestion early check-floorplan check-floorplan-bad flow-result-bad $(level_targets)
 
 $(level_targets):
 	@$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk DESIGN_NAME=$(firstword $(subst -, ,$@)) \
@@ -33,6 +33,17 @@ check-floorplan-bad:
 	  grep -q "^FAIL $$rule" build/floorplan_bad.txt || { echo "check_floorplan.py passed $$rule on the bad case"; exit 1; }; \
 	done
 	@echo "check_floorplan.py refused the bad case on every rule"
+
+# the routed result check must refuse a layout with a router violation, negative setup slack and no hold line
+flow-result-bad:
+	@mkdir -p build
+	@python3 scripts/flow_result.py --level lofa_slice --build tests/cases/flow_result_bad > build/flow_result_bad.txt; \
+	  status=$$?; cat build/flow_result_bad.txt; \
+	  if [ $$status -ne 1 ]; then echo "flow_result.py ended with $$status on the bad case, not 1"; exit 1; fi
+	@for item in router_drc setup hold; do \
+	  grep -q "^FAIL $$item" build/flow_result_bad.txt || { echo "flow_result.py passed $$item on the bad case"; exit 1; }; \
+	done
+	@echo "flow_result.py refused the bad case on every item"
 
 else
 
@@ -84,7 +95,7 @@ define run_stage
 	@echo "$(DESIGN_NAME): $(1) done in $$(cat $(BUILD_DIR)/$(1)/time.txt)"
 endef
 
-.PHONY: FORCE $(FLOW_STAGES) gds final_views views picture congestion early check-floorplan clean
+.PHONY: FORCE $(FLOW_STAGES) gds views flow-result picture congestion early check-floorplan clean
 FORCE:
 
 floorplan: $(BUILD_DIR)/floorplan/floorplan.odb
@@ -218,30 +229,11 @@ $(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/gds_inputs.sha
 	  || { tail -n 20 $(BUILD_DIR)/final/gds.log; rm -f $@; exit 1; }
 	@echo "$(DESIGN_NAME): gds done in $$(cat $(BUILD_DIR)/final/time_gds.txt)"
 
-# abstract views of the routed block, one session a corner as for the placed views
-FINAL_VIEWS_DIR = $(BUILD_DIR)/final_views
-FINAL_VIEW_FILES = $(FINAL_VIEWS_DIR)/$(DESIGN_NAME).lef \
-  $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+# router violations and extracted slack of the routed level, against the open items
+flow-result: $(BUILD_DIR)/final/final.odb
+	python3 scripts/flow_result.py --level $(DESIGN_NAME) --build $(BUILD_DIR)
 
-final_views: $(FINAL_VIEWS_DIR)/views.done
-
-$(FINAL_VIEWS_DIR)/inputs.sha: FORCE | $(BUILD_DIR)/final/final.odb
-	$(call stamp,$(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/final.spef $(COMMON_INPUTS) $(FLOW_DIR)/final_views.tcl \
-	  $(FLOW_DIR)/cts_constraints.tcl $(call hook,final_views),\
-	  $(COMMON_SETTINGS) $(VIEW_CORNERS) $(foreach name,$(PLACE_VARS) $(CTS_VARS),$(name)=$($(name))))
-
-$(FINAL_VIEWS_DIR)/views.done: $(FINAL_VIEWS_DIR)/inputs.sha
-	@for corner in $(VIEW_CORNERS); do \
-	  echo "$(DESIGN_NAME): final views, $$corner"; \
-	  STAGE=final_views STAGE_DIR=$(FINAL_VIEWS_DIR) LOAD_DB=$(BUILD_DIR)/final/final.odb SPEF_FILE=$(BUILD_DIR)/final/final.spef \
-	    NO_PORT_DRIVERS=1 CORNERS=$$corner /usr/bin/time -f "%e s, %M kB" -o $(FINAL_VIEWS_DIR)/time_$$corner.txt \
-	    $(OPENROAD_EXE) -no_init -exit $(FLOW_DIR)/final_views.tcl > $(FINAL_VIEWS_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -n 30 $(FINAL_VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	@ls $(FINAL_VIEW_FILES) > /dev/null
-	@touch $@
-
-# abstract views
+# abstract views of the routed block
 # one session a corner, from constraints without port drivers, so that no view takes the clock port's
 # driver into its arcs nor another corner's clock-to-output
 VIEWS_DIR = $(BUILD_DIR)/views
@@ -249,14 +241,16 @@ VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(
 
 views: $(VIEWS_DIR)/views.done
 
-$(VIEWS_DIR)/inputs.sha: FORCE | $(BUILD_DIR)/placed/placed.odb
-	$(call stamp,$(BUILD_DIR)/placed/placed.odb $(COMMON_INPUTS) $(FLOW_DIR)/views.tcl $(call hook,views),$(COMMON_SETTINGS) $(VIEW_CORNERS) $(foreach name,$(PLACE_VARS),$(name)=$($(name))))
+$(VIEWS_DIR)/inputs.sha: FORCE | $(BUILD_DIR)/final/final.odb
+	$(call stamp,$(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/final.spef $(COMMON_INPUTS) $(FLOW_DIR)/views.tcl \
+	  $(FLOW_DIR)/cts_constraints.tcl $(call hook,views),\
+	  $(COMMON_SETTINGS) $(VIEW_CORNERS) $(foreach name,$(PLACE_VARS) $(CTS_VARS),$(name)=$($(name))))
 
 $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/inputs.sha
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "$(DESIGN_NAME): views, $$corner"; \
-	  STAGE=views STAGE_DIR=$(VIEWS_DIR) LOAD_DB=$(BUILD_DIR)/placed/placed.odb NO_PORT_DRIVERS=1 CORNERS=$$corner \
-	    /usr/bin/time -f "%e s, %M kB" -o $(VIEWS_DIR)/time_$$corner.txt \
+	  STAGE=views STAGE_DIR=$(VIEWS_DIR) LOAD_DB=$(BUILD_DIR)/final/final.odb SPEF_FILE=$(BUILD_DIR)/final/final.spef \
+	    NO_PORT_DRIVERS=1 CORNERS=$$corner /usr/bin/time -f "%e s, %M kB" -o $(VIEWS_DIR)/time_$$corner.txt \
 	    $(OPENROAD_EXE) -no_init -exit $(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -n 30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done

@@ -1,6 +1,7 @@
 #!/bin/bash
-# landing checks: testbench and mutants at both levels beside the full-size flow, then the placed levels'
-# early sign-off, equivalence and floorplan checks; every step runs, and any failure fails the whole
+# landing checks: testbench, coverage and mutants at both levels beside the full-size flow, then the placed
+# levels' early sign-off and floorplan checks, the routed levels' violations and slack, and equivalence of each
+# level's last layout; every step runs, and any failure fails the whole
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -22,7 +23,7 @@ run() {
 }
 
 # function checks of each level, beside the flow
-function_checks=lock,design,bench,mutants
+function_checks=lock,design,bench,coverage,mutants
 run lofa_iwf.function signoff run signoff/lofa_iwf.toml --only $function_checks -j 4 \
   --out build/signoff/lofa_iwf.function &
 iwf_function=$!
@@ -33,7 +34,7 @@ slice_function=$!
 # the flow at full size, as far as it goes: the slice, its views, then the top
 flow_ok=1
 run lofa_slice.synth make synth-lofa_slice || flow_ok=0
-[ $flow_ok = 1 ] && { run lofa_slice.placed make lofa_slice-placed NUM_CORES=8 || flow_ok=0; }
+[ $flow_ok = 1 ] && { run lofa_slice.final make lofa_slice-final NUM_CORES=8 || flow_ok=0; }
 [ $flow_ok = 1 ] && { run lofa_slice.views make lofa_slice-views NUM_CORES=8 || flow_ok=0; }
 [ $flow_ok = 1 ] && { run lofa_iwf.synth make synth-lofa_iwf || flow_ok=0; }
 [ $flow_ok = 1 ] && { run lofa_iwf.placed make lofa_iwf-placed NUM_CORES=8 || flow_ok=0; }
@@ -43,7 +44,8 @@ run lofa_slice.synth make synth-lofa_slice || flow_ok=0
 if [ $flow_ok = 1 ]; then
   # the floorplan check goes first, alone, since it walks the flow's stamps; the rest read finished files
   run check-floorplan make check-floorplan || failed+=(check-floorplan)
-  checks=(lofa_slice.early lofa_iwf.early eqcheck-lofa_slice eqcheck-lofa_iwf)
+  run lofa_slice.flow-result make lofa_slice-flow-result || failed+=(lofa_slice.flow-result)
+  checks=(lofa_slice.early lofa_iwf.early equiv-lofa_slice equiv-lofa_iwf)
   pids=()
   for level in lofa_slice lofa_iwf; do
     run $level.early signoff run signoff/$level.toml --early build/$level/placed/placed.def \
@@ -51,7 +53,7 @@ if [ $flow_ok = 1 ]; then
     pids+=($!)
   done
   for level in lofa_slice lofa_iwf; do
-    run eqcheck-$level make eqcheck-$level &
+    run equiv-$level make equiv-$level &
     pids+=($!)
   done
   for index in "${!checks[@]}"; do
@@ -59,6 +61,7 @@ if [ $flow_ok = 1 ]; then
   done
 fi
 run floorplan.bad make check-floorplan-bad || failed+=(floorplan.bad)
+run flow-result.bad make flow-result-bad || failed+=(flow-result.bad)
 
 wait $iwf_function || failed+=(lofa_iwf.function)
 wait $slice_function || failed+=(lofa_slice.function)

@@ -7,6 +7,7 @@ BUILD := build
 -include tools/tools.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
+-include flow/scan_sim.mk
 
 .PHONY: help bench bench-slice lock ci signoff
 

@@ -50,11 +50,14 @@ set y_step [expr {8 * $row_height}]
 
 # outline, SRAMs, rows and taps
 proc build_outline {cell_area} {
-  global block dbu memories memory_area offset target x_step y_step halo width height
+  global block dbu memories memory_area offset target x_step y_step halo width height row_height
   set width [expr {$offset + sqrt($offset * $offset + 2 * ($cell_area / $target + $memory_area))}]
   set width [expr {ceil($width / $x_step) * $x_step}]
   set height [expr {round(($width / 2 - $offset) / $y_step) * $y_step}]
-  initialize_floorplan -site $::env(PLACE_SITE) -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+  # the grid draws no rail on the die's edge, so the core stops a row short of the north edge, where the last
+  # row's outer rail would lie
+  initialize_floorplan -site $::env(PLACE_SITE) -die_area "0 0 $width $height" \
+    -core_area "0 0 $width [expr {$height - $row_height}]"
   source $::env(MAKE_TRACKS)
 
   # four facing pairs along the south edge, the edge away from the band, one pair in each quarter of the

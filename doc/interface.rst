@@ -537,13 +537,14 @@ and the top returns one on ``srch_req_credit`` (a one-cycle pulse) as each
 request leaves its queue. ``src_kind`` is the frame's ingress kind in both
 kinds of search.
 
-``srch_rsp_`` (top to slice, per lane): ``valid``, ``kind``, ``tag``, ``hit``,
-``drop``, ``ep_id`` (10), ``ep_kind``, ``ep_addr`` (48), ``ep_nexthop`` (48).
-Every request gets exactly one response, in any order; the slice always takes
-it. For a DA search, ``hit`` is 1 when the entry found passed the forwarding
-check, ``ep_`` carry the resolved endpoint row, and ``drop`` is 1 when that row
-is not valid or its kind equals ``src_kind``. For an SA search only ``kind``
-and ``tag`` have meaning.
+``srch_rsp_`` (top to slice, per lane): ``valid``, ``kind``, ``tag``, ``drop``,
+``ep_kind``, ``ep_addr`` (48), ``ep_nexthop`` (48). Every request gets exactly
+one response, in any order; the slice always takes it. For a DA search, ``ep_``
+carry the resolved endpoint row (the entry's endpoint on a hit that passed the
+forwarding check, else the flood endpoint), and ``drop`` is 1 when that row is
+not valid or its kind equals ``src_kind``. For an SA search only ``kind`` and
+``tag`` have meaning. The hit and the endpoint ID stay in the band, since the
+frame path needs only the endpoint row.
 
 ``cfg_req_`` (slice 0 to top): a one-cycle ``valid`` with ``opcode``,
 ``target``, ``index``, ``seq`` and ``data``. ``cfg_rsp_`` (top to slice): a

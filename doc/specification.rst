@@ -120,9 +120,11 @@ Top units
 Unit                        Function
 ==========================  ==========================================================
 search block                per lane 8 request entries (the lane's credits), written
-                            straight from the slice's register; one arbiter per bank,
-                            least recently granted lane first; compare next to each
-                            bank
+                            from the request's register at the band's edge, which is
+                            the lane's arrival stage; one arbiter per bank, least
+                            recently granted lane first; compare next to each bank,
+                            against a copy of each lane's key held beside every pair
+                            of banks
 MAC table                   4,096 entries in 16 banks of 256x128, way 0 in banks 0 to
                             7 and way 1 in banks 8 to 15
 endpoint table              1,024 rows in four 256x128, read by ID for forwarding and
@@ -132,8 +134,9 @@ learn queue                 16 requests from SA searches
 aging                       ticks from the reference domain, sweeps of all rows
 configuration unit          commands from slice 0, map writes to all slices, replies
 reference domain            divider of ``ref_clk`` and a toggle into the core
-reset tree                  reset synchronizer and a copy for every unit, each slice's
-                            copy one stage earlier than the top's
+reset tree                  reset synchronizer and a copy for every unit; the copies of
+                            the slices and of the search block leave one stage earlier
+                            than the others'
 ==========================  ==========================================================
 
 A search reads the key's row in each way, so it needs one bank of each way.
@@ -200,10 +203,13 @@ configuration write    read the key's row in the other way,    configuration
 configuration read     read                                    configuration
 =====================  ======================================  ==========
 
-A sweep makes 4,096 age steps of a read and a write each, about 8 cycles apart
-without contention, so it takes about 33,000 cycles (24 us). A reference tick
-comes every 2,212 cycles, so an ``age_period`` below 15 gives back-to-back
-sweeps.
+The writer's grant and read data are ORed over each row of banks and
+registered, so the writer sees its grant a cycle after the bank access and its
+read data a cycle after the bank's row register. A sweep makes 4,096 age steps,
+each a read and, for a valid entry that is not static, a write. Without
+contention the steps are about 9 cycles apart, 13 where the step writes, so a
+sweep takes at least 37,000 cycles (27 us). A reference tick comes every 2,212 cycles, so an
+``age_period`` below 17 gives back-to-back sweeps.
 
 Model check
 ~~~~~~~~~~~
@@ -396,7 +402,9 @@ from a register of its own behind one common register stage. A slice takes its
 copy one stage earlier, from a register straight behind the synchronizer, and
 registers its ``rst_n`` input once more before any of its units. The reset's
 fan-out inside the slice then starts at that register, which keeps it off the
-port's budget, where it had been the slice's worst path. Every unit therefore
+port's budget, where it had been the slice's worst path. The search block takes
+its copy in the same way and registers it in each lane, in each bank and once
+for its shared control, so that no copy spreads across the band. Every unit therefore
 sees the reset two registers after the synchronizer. Every register of the core
 domain that has a reset resets synchronously on its copy, so all of the core
 domain enters and leaves reset in the same cycle. Datapath registers, the delay

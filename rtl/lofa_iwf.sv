@@ -29,28 +29,33 @@ module lofa_iwf
   localparam int COUNT_BITS = $clog2(LANES + 1);
 
   // core reset, one copy per destination, every copy at the same depth
-  localparam int RESET_SEARCH = 0;
-  localparam int RESET_REFERENCE = 1;
-  localparam int RESET_CONFIG = 2;
-  localparam int RESET_ENDPOINT = 3;
-  localparam int RESET_QUEUE = 4;
-  localparam int RESET_AGING = 5;
-  localparam int RESET_WRITER = 6;
-  localparam int RESET_COPIES = 7;
+  localparam int RESET_REFERENCE = 0;
+  localparam int RESET_CONFIG = 1;
+  localparam int RESET_ENDPOINT = 2;
+  localparam int RESET_QUEUE = 3;
+  localparam int RESET_AGING = 4;
+  localparam int RESET_WRITER = 5;
+  localparam int RESET_PORT = 6;
+  localparam int RESET_COPIES = RESET_PORT + SLICES;
 
   logic [RESET_COPIES-1:0] reset_n;
+  logic [SLICES:0]         early_reset_n;
   logic [SLICES-1:0]       slice_reset_n;
+  logic                    search_reset_n;
 
-  // slices register their reset once more, so their copies leave one stage earlier
+  // the slices and the search register their reset once more, so their copies leave one stage earlier
   lofa_reset_tree #(
     .COPIES       (RESET_COPIES),
-    .EARLY_COPIES (SLICES)
+    .EARLY_COPIES (SLICES + 1)
   ) u_reset_tree (
     .clk         (clk),
     .rst_n_in    (rst_n),
     .rst_n_out   (reset_n),
-    .rst_n_early (slice_reset_n)
+    .rst_n_early (early_reset_n)
   );
+
+  assign slice_reset_n = early_reset_n[SLICES-1:0];
+  assign search_reset_n = early_reset_n[SLICES];
 
   // reference tick
   logic reference_tick;
@@ -63,7 +68,35 @@ module lofa_iwf
     .tick      (reference_tick)
   );
 
-  // slice to top buses, lanes packed as at the block ports
+  // slice to top buses as the slices drive and take them, lanes packed as at the block ports
+  logic [LANES-1:0]            slice_srch_req_valid;
+  logic [LANES-1:0]            slice_srch_req_kind;
+  logic [LANES*TAG_BITS-1:0]   slice_srch_req_tag;
+  logic [LANES*KEY_BITS-1:0]   slice_srch_req_key;
+  logic [LANES*EP_ID_BITS-1:0] slice_srch_req_flood;
+  logic [LANES-1:0]            slice_srch_req_src_kind;
+  logic [LANES*ADDR_BITS-1:0]  slice_srch_req_src_addr;
+
+  logic [SLICES-1:0]           slice_cfg_req_valid;
+  logic [SLICES*8-1:0]         slice_cfg_req_opcode;
+  logic [SLICES*8-1:0]         slice_cfg_req_target;
+  logic [SLICES*16-1:0]        slice_cfg_req_index;
+  logic [SLICES*16-1:0]        slice_cfg_req_seq;
+  logic [SLICES*ROW_BITS-1:0]  slice_cfg_req_data;
+
+  logic                        slice_cfg_rsp_valid;
+  logic [7:0]                  slice_cfg_rsp_status;
+  logic [ROW_BITS-1:0]         slice_cfg_rsp_data;
+
+  logic [SLICES-1:0]               slice_map_wr_valid;
+  logic [SLICES-1:0]               slice_map_wr_read;
+  logic [SLICES*2-1:0]             slice_map_wr_target;
+  logic [SLICES*10-1:0]            slice_map_wr_index;
+  logic [SLICES*MAP_DATA_BITS-1:0] slice_map_wr_data;
+  logic [SLICES-1:0]               slice_map_rd_valid;
+  logic [SLICES*MAP_DATA_BITS-1:0] slice_map_rd_data;
+
+  // the same buses on the units' side of the band's edge registers
   logic [LANES-1:0]            srch_req_valid;
   logic [LANES-1:0]            srch_req_kind;
   logic [LANES*TAG_BITS-1:0]   srch_req_tag;
@@ -76,31 +109,28 @@ module lofa_iwf
   logic [LANES-1:0]            srch_rsp_valid;
   logic [LANES-1:0]            srch_rsp_kind;
   logic [LANES*TAG_BITS-1:0]   srch_rsp_tag;
-  logic [LANES-1:0]            srch_rsp_hit;
   logic [LANES-1:0]            srch_rsp_drop;
-  logic [LANES*EP_ID_BITS-1:0] srch_rsp_ep_id;
   logic [LANES-1:0]            srch_rsp_ep_kind;
   logic [LANES*ADDR_BITS-1:0]  srch_rsp_ep_addr;
   logic [LANES*MAC_BITS-1:0]   srch_rsp_ep_nexthop;
 
-  logic [SLICES-1:0]           slice_cfg_req_valid;
-  logic [SLICES*8-1:0]         slice_cfg_req_opcode;
-  logic [SLICES*8-1:0]         slice_cfg_req_target;
-  logic [SLICES*16-1:0]        slice_cfg_req_index;
-  logic [SLICES*16-1:0]        slice_cfg_req_seq;
-  logic [SLICES*ROW_BITS-1:0]  slice_cfg_req_data;
+  logic                        cfg_req_valid;
+  logic [7:0]                  cfg_req_opcode;
+  logic [7:0]                  cfg_req_target;
+  logic [15:0]                 cfg_req_index;
+  logic [ROW_BITS-1:0]         cfg_req_data;
 
   logic                        cfg_rsp_valid;
   logic [7:0]                  cfg_rsp_status;
   logic [ROW_BITS-1:0]         cfg_rsp_data;
 
-  logic [SLICES-1:0]               map_wr_valid;
-  logic [SLICES-1:0]               map_wr_read;
-  logic [SLICES*2-1:0]             map_wr_target;
-  logic [SLICES*10-1:0]            map_wr_index;
-  logic [SLICES*MAP_DATA_BITS-1:0] map_wr_data;
-  logic [SLICES-1:0]               map_rd_valid;
-  logic [SLICES*MAP_DATA_BITS-1:0] map_rd_data;
+  logic                              map_send;
+  logic                              map_read;
+  logic [1:0]                        map_target;
+  logic [9:0]                        map_index;
+  logic [MAP_DATA_BITS-1:0]          map_data;
+  logic [SLICES-1:0]                 answer_valid;
+  logic [SLICES-1:0][MAP_DATA_BITS-1:0] answer_data;
 
   // slices
   lofa_slice u_slice0 (
@@ -119,20 +149,18 @@ module lofa_iwf
     .tx_empty            (tx_empty[0 +: EMPTY_BITS*LANES_PER_SLICE]),
     .tx_data             (tx_data[0 +: BEAT_BITS*LANES_PER_SLICE]),
     .tx_ready            (tx_ready[0 +: LANES_PER_SLICE]),
-    .srch_req_valid      (srch_req_valid[0 +: LANES_PER_SLICE]),
-    .srch_req_kind       (srch_req_kind[0 +: LANES_PER_SLICE]),
-    .srch_req_tag        (srch_req_tag[0 +: TAG_BITS*LANES_PER_SLICE]),
-    .srch_req_key        (srch_req_key[0 +: KEY_BITS*LANES_PER_SLICE]),
-    .srch_req_flood      (srch_req_flood[0 +: EP_ID_BITS*LANES_PER_SLICE]),
-    .srch_req_src_kind   (srch_req_src_kind[0 +: LANES_PER_SLICE]),
-    .srch_req_src_addr   (srch_req_src_addr[0 +: ADDR_BITS*LANES_PER_SLICE]),
+    .srch_req_valid      (slice_srch_req_valid[0 +: LANES_PER_SLICE]),
+    .srch_req_kind       (slice_srch_req_kind[0 +: LANES_PER_SLICE]),
+    .srch_req_tag        (slice_srch_req_tag[0 +: TAG_BITS*LANES_PER_SLICE]),
+    .srch_req_key        (slice_srch_req_key[0 +: KEY_BITS*LANES_PER_SLICE]),
+    .srch_req_flood      (slice_srch_req_flood[0 +: EP_ID_BITS*LANES_PER_SLICE]),
+    .srch_req_src_kind   (slice_srch_req_src_kind[0 +: LANES_PER_SLICE]),
+    .srch_req_src_addr   (slice_srch_req_src_addr[0 +: ADDR_BITS*LANES_PER_SLICE]),
     .srch_req_credit     (srch_req_credit[0 +: LANES_PER_SLICE]),
     .srch_rsp_valid      (srch_rsp_valid[0 +: LANES_PER_SLICE]),
     .srch_rsp_kind       (srch_rsp_kind[0 +: LANES_PER_SLICE]),
     .srch_rsp_tag        (srch_rsp_tag[0 +: TAG_BITS*LANES_PER_SLICE]),
-    .srch_rsp_hit        (srch_rsp_hit[0 +: LANES_PER_SLICE]),
     .srch_rsp_drop       (srch_rsp_drop[0 +: LANES_PER_SLICE]),
-    .srch_rsp_ep_id      (srch_rsp_ep_id[0 +: EP_ID_BITS*LANES_PER_SLICE]),
     .srch_rsp_ep_kind    (srch_rsp_ep_kind[0 +: LANES_PER_SLICE]),
     .srch_rsp_ep_addr    (srch_rsp_ep_addr[0 +: ADDR_BITS*LANES_PER_SLICE]),
     .srch_rsp_ep_nexthop (srch_rsp_ep_nexthop[0 +: MAC_BITS*LANES_PER_SLICE]),
@@ -142,16 +170,16 @@ module lofa_iwf
     .cfg_req_index       (slice_cfg_req_index[0 +: 16]),
     .cfg_req_seq         (slice_cfg_req_seq[0 +: 16]),
     .cfg_req_data        (slice_cfg_req_data[0 +: ROW_BITS]),
-    .cfg_rsp_valid       (cfg_rsp_valid),
-    .cfg_rsp_status      (cfg_rsp_status),
-    .cfg_rsp_data        (cfg_rsp_data),
-    .map_wr_valid        (map_wr_valid[0]),
-    .map_wr_read         (map_wr_read[0]),
-    .map_wr_target       (map_wr_target[0 +: 2]),
-    .map_wr_index        (map_wr_index[0 +: 10]),
-    .map_wr_data         (map_wr_data[0 +: MAP_DATA_BITS]),
-    .map_rd_valid        (map_rd_valid[0]),
-    .map_rd_data         (map_rd_data[0 +: MAP_DATA_BITS]),
+    .cfg_rsp_valid       (slice_cfg_rsp_valid),
+    .cfg_rsp_status      (slice_cfg_rsp_status),
+    .cfg_rsp_data        (slice_cfg_rsp_data),
+    .map_wr_valid        (slice_map_wr_valid[0]),
+    .map_wr_read         (slice_map_wr_read[0]),
+    .map_wr_target       (slice_map_wr_target[0 +: 2]),
+    .map_wr_index        (slice_map_wr_index[0 +: 10]),
+    .map_wr_data         (slice_map_wr_data[0 +: MAP_DATA_BITS]),
+    .map_rd_valid        (slice_map_rd_valid[0]),
+    .map_rd_data         (slice_map_rd_data[0 +: MAP_DATA_BITS]),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[0 +: SLICE_SCAN_CHAINS]),
@@ -174,20 +202,18 @@ module lofa_iwf
     .tx_empty            (tx_empty[EMPTY_BITS*LANES_PER_SLICE +: EMPTY_BITS*LANES_PER_SLICE]),
     .tx_data             (tx_data[BEAT_BITS*LANES_PER_SLICE +: BEAT_BITS*LANES_PER_SLICE]),
     .tx_ready            (tx_ready[LANES_PER_SLICE +: LANES_PER_SLICE]),
-    .srch_req_valid      (srch_req_valid[LANES_PER_SLICE +: LANES_PER_SLICE]),
-    .srch_req_kind       (srch_req_kind[LANES_PER_SLICE +: LANES_PER_SLICE]),
-    .srch_req_tag        (srch_req_tag[TAG_BITS*LANES_PER_SLICE +: TAG_BITS*LANES_PER_SLICE]),
-    .srch_req_key        (srch_req_key[KEY_BITS*LANES_PER_SLICE +: KEY_BITS*LANES_PER_SLICE]),
-    .srch_req_flood      (srch_req_flood[EP_ID_BITS*LANES_PER_SLICE +: EP_ID_BITS*LANES_PER_SLICE]),
-    .srch_req_src_kind   (srch_req_src_kind[LANES_PER_SLICE +: LANES_PER_SLICE]),
-    .srch_req_src_addr   (srch_req_src_addr[ADDR_BITS*LANES_PER_SLICE +: ADDR_BITS*LANES_PER_SLICE]),
+    .srch_req_valid      (slice_srch_req_valid[LANES_PER_SLICE +: LANES_PER_SLICE]),
+    .srch_req_kind       (slice_srch_req_kind[LANES_PER_SLICE +: LANES_PER_SLICE]),
+    .srch_req_tag        (slice_srch_req_tag[TAG_BITS*LANES_PER_SLICE +: TAG_BITS*LANES_PER_SLICE]),
+    .srch_req_key        (slice_srch_req_key[KEY_BITS*LANES_PER_SLICE +: KEY_BITS*LANES_PER_SLICE]),
+    .srch_req_flood      (slice_srch_req_flood[EP_ID_BITS*LANES_PER_SLICE +: EP_ID_BITS*LANES_PER_SLICE]),
+    .srch_req_src_kind   (slice_srch_req_src_kind[LANES_PER_SLICE +: LANES_PER_SLICE]),
+    .srch_req_src_addr   (slice_srch_req_src_addr[ADDR_BITS*LANES_PER_SLICE +: ADDR_BITS*LANES_PER_SLICE]),
     .srch_req_credit     (srch_req_credit[LANES_PER_SLICE +: LANES_PER_SLICE]),
     .srch_rsp_valid      (srch_rsp_valid[LANES_PER_SLICE +: LANES_PER_SLICE]),
     .srch_rsp_kind       (srch_rsp_kind[LANES_PER_SLICE +: LANES_PER_SLICE]),
     .srch_rsp_tag        (srch_rsp_tag[TAG_BITS*LANES_PER_SLICE +: TAG_BITS*LANES_PER_SLICE]),
-    .srch_rsp_hit        (srch_rsp_hit[LANES_PER_SLICE +: LANES_PER_SLICE]),
     .srch_rsp_drop       (srch_rsp_drop[LANES_PER_SLICE +: LANES_PER_SLICE]),
-    .srch_rsp_ep_id      (srch_rsp_ep_id[EP_ID_BITS*LANES_PER_SLICE +: EP_ID_BITS*LANES_PER_SLICE]),
     .srch_rsp_ep_kind    (srch_rsp_ep_kind[LANES_PER_SLICE +: LANES_PER_SLICE]),
     .srch_rsp_ep_addr    (srch_rsp_ep_addr[ADDR_BITS*LANES_PER_SLICE +: ADDR_BITS*LANES_PER_SLICE]),
     .srch_rsp_ep_nexthop (srch_rsp_ep_nexthop[MAC_BITS*LANES_PER_SLICE +: MAC_BITS*LANES_PER_SLICE]),
@@ -200,13 +226,13 @@ module lofa_iwf
     .cfg_rsp_valid       (1'b0),
     .cfg_rsp_status      (8'd0),
     .cfg_rsp_data        ({ROW_BITS{1'b0}}),
-    .map_wr_valid        (map_wr_valid[1]),
-    .map_wr_read         (map_wr_read[1]),
-    .map_wr_target       (map_wr_target[2 +: 2]),
-    .map_wr_index        (map_wr_index[10 +: 10]),
-    .map_wr_data         (map_wr_data[MAP_DATA_BITS +: MAP_DATA_BITS]),
-    .map_rd_valid        (map_rd_valid[1]),
-    .map_rd_data         (map_rd_data[MAP_DATA_BITS +: MAP_DATA_BITS]),
+    .map_wr_valid        (slice_map_wr_valid[1]),
+    .map_wr_read         (slice_map_wr_read[1]),
+    .map_wr_target       (slice_map_wr_target[2 +: 2]),
+    .map_wr_index        (slice_map_wr_index[10 +: 10]),
+    .map_wr_data         (slice_map_wr_data[MAP_DATA_BITS +: MAP_DATA_BITS]),
+    .map_rd_valid        (slice_map_rd_valid[1]),
+    .map_rd_data         (slice_map_rd_data[MAP_DATA_BITS +: MAP_DATA_BITS]),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
@@ -229,20 +255,18 @@ module lofa_iwf
     .tx_empty            (tx_empty[2*EMPTY_BITS*LANES_PER_SLICE +: EMPTY_BITS*LANES_PER_SLICE]),
     .tx_data             (tx_data[2*BEAT_BITS*LANES_PER_SLICE +: BEAT_BITS*LANES_PER_SLICE]),
     .tx_ready            (tx_ready[2*LANES_PER_SLICE +: LANES_PER_SLICE]),
-    .srch_req_valid      (srch_req_valid[2*LANES_PER_SLICE +: LANES_PER_SLICE]),
-    .srch_req_kind       (srch_req_kind[2*LANES_PER_SLICE +: LANES_PER_SLICE]),
-    .srch_req_tag        (srch_req_tag[2*TAG_BITS*LANES_PER_SLICE +: TAG_BITS*LANES_PER_SLICE]),
-    .srch_req_key        (srch_req_key[2*KEY_BITS*LANES_PER_SLICE +: KEY_BITS*LANES_PER_SLICE]),
-    .srch_req_flood      (srch_req_flood[2*EP_ID_BITS*LANES_PER_SLICE +: EP_ID_BITS*LANES_PER_SLICE]),
-    .srch_req_src_kind   (srch_req_src_kind[2*LANES_PER_SLICE +: LANES_PER_SLICE]),
-    .srch_req_src_addr   (srch_req_src_addr[2*ADDR_BITS*LANES_PER_SLICE +: ADDR_BITS*LANES_PER_SLICE]),
+    .srch_req_valid      (slice_srch_req_valid[2*LANES_PER_SLICE +: LANES_PER_SLICE]),
+    .srch_req_kind       (slice_srch_req_kind[2*LANES_PER_SLICE +: LANES_PER_SLICE]),
+    .srch_req_tag        (slice_srch_req_tag[2*TAG_BITS*LANES_PER_SLICE +: TAG_BITS*LANES_PER_SLICE]),
+    .srch_req_key        (slice_srch_req_key[2*KEY_BITS*LANES_PER_SLICE +: KEY_BITS*LANES_PER_SLICE]),
+    .srch_req_flood      (slice_srch_req_flood[2*EP_ID_BITS*LANES_PER_SLICE +: EP_ID_BITS*LANES_PER_SLICE]),
+    .srch_req_src_kind   (slice_srch_req_src_kind[2*LANES_PER_SLICE +: LANES_PER_SLICE]),
+    .srch_req_src_addr   (slice_srch_req_src_addr[2*ADDR_BITS*LANES_PER_SLICE +: ADDR_BITS*LANES_PER_SLICE]),
     .srch_req_credit     (srch_req_credit[2*LANES_PER_SLICE +: LANES_PER_SLICE]),
     .srch_rsp_valid      (srch_rsp_valid[2*LANES_PER_SLICE +: LANES_PER_SLICE]),
     .srch_rsp_kind       (srch_rsp_kind[2*LANES_PER_SLICE +: LANES_PER_SLICE]),
     .srch_rsp_tag        (srch_rsp_tag[2*TAG_BITS*LANES_PER_SLICE +: TAG_BITS*LANES_PER_SLICE]),
-    .srch_rsp_hit        (srch_rsp_hit[2*LANES_PER_SLICE +: LANES_PER_SLICE]),
     .srch_rsp_drop       (srch_rsp_drop[2*LANES_PER_SLICE +: LANES_PER_SLICE]),
-    .srch_rsp_ep_id      (srch_rsp_ep_id[2*EP_ID_BITS*LANES_PER_SLICE +: EP_ID_BITS*LANES_PER_SLICE]),
     .srch_rsp_ep_kind    (srch_rsp_ep_kind[2*LANES_PER_SLICE +: LANES_PER_SLICE]),
     .srch_rsp_ep_addr    (srch_rsp_ep_addr[2*ADDR_BITS*LANES_PER_SLICE +: ADDR_BITS*LANES_PER_SLICE]),
     .srch_rsp_ep_nexthop (srch_rsp_ep_nexthop[2*MAC_BITS*LANES_PER_SLICE +: MAC_BITS*LANES_PER_SLICE]),
@@ -255,13 +279,13 @@ module lofa_iwf
     .cfg_rsp_valid       (1'b0),
     .cfg_rsp_status      (8'd0),
     .cfg_rsp_data        ({ROW_BITS{1'b0}}),
-    .map_wr_valid        (map_wr_valid[2]),
-    .map_wr_read         (map_wr_read[2]),
-    .map_wr_target       (map_wr_target[2*2 +: 2]),
-    .map_wr_index        (map_wr_index[2*10 +: 10]),
-    .map_wr_data         (map_wr_data[2*MAP_DATA_BITS +: MAP_DATA_BITS]),
-    .map_rd_valid        (map_rd_valid[2]),
-    .map_rd_data         (map_rd_data[2*MAP_DATA_BITS +: MAP_DATA_BITS]),
+    .map_wr_valid        (slice_map_wr_valid[2]),
+    .map_wr_read         (slice_map_wr_read[2]),
+    .map_wr_target       (slice_map_wr_target[2*2 +: 2]),
+    .map_wr_index        (slice_map_wr_index[2*10 +: 10]),
+    .map_wr_data         (slice_map_wr_data[2*MAP_DATA_BITS +: MAP_DATA_BITS]),
+    .map_rd_valid        (slice_map_rd_valid[2]),
+    .map_rd_data         (slice_map_rd_data[2*MAP_DATA_BITS +: MAP_DATA_BITS]),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
@@ -284,20 +308,18 @@ module lofa_iwf
     .tx_empty            (tx_empty[3*EMPTY_BITS*LANES_PER_SLICE +: EMPTY_BITS*LANES_PER_SLICE]),
     .tx_data             (tx_data[3*BEAT_BITS*LANES_PER_SLICE +: BEAT_BITS*LANES_PER_SLICE]),
     .tx_ready            (tx_ready[3*LANES_PER_SLICE +: LANES_PER_SLICE]),
-    .srch_req_valid      (srch_req_valid[3*LANES_PER_SLICE +: LANES_PER_SLICE]),
-    .srch_req_kind       (srch_req_kind[3*LANES_PER_SLICE +: LANES_PER_SLICE]),
-    .srch_req_tag        (srch_req_tag[3*TAG_BITS*LANES_PER_SLICE +: TAG_BITS*LANES_PER_SLICE]),
-    .srch_req_key        (srch_req_key[3*KEY_BITS*LANES_PER_SLICE +: KEY_BITS*LANES_PER_SLICE]),
-    .srch_req_flood      (srch_req_flood[3*EP_ID_BITS*LANES_PER_SLICE +: EP_ID_BITS*LANES_PER_SLICE]),
-    .srch_req_src_kind   (srch_req_src_kind[3*LANES_PER_SLICE +: LANES_PER_SLICE]),
-    .srch_req_src_addr   (srch_req_src_addr[3*ADDR_BITS*LANES_PER_SLICE +: ADDR_BITS*LANES_PER_SLICE]),
+    .srch_req_valid      (slice_srch_req_valid[3*LANES_PER_SLICE +: LANES_PER_SLICE]),
+    .srch_req_kind       (slice_srch_req_kind[3*LANES_PER_SLICE +: LANES_PER_SLICE]),
+    .srch_req_tag        (slice_srch_req_tag[3*TAG_BITS*LANES_PER_SLICE +: TAG_BITS*LANES_PER_SLICE]),
+    .srch_req_key        (slice_srch_req_key[3*KEY_BITS*LANES_PER_SLICE +: KEY_BITS*LANES_PER_SLICE]),
+    .srch_req_flood      (slice_srch_req_flood[3*EP_ID_BITS*LANES_PER_SLICE +: EP_ID_BITS*LANES_PER_SLICE]),
+    .srch_req_src_kind   (slice_srch_req_src_kind[3*LANES_PER_SLICE +: LANES_PER_SLICE]),
+    .srch_req_src_addr   (slice_srch_req_src_addr[3*ADDR_BITS*LANES_PER_SLICE +: ADDR_BITS*LANES_PER_SLICE]),
     .srch_req_credit     (srch_req_credit[3*LANES_PER_SLICE +: LANES_PER_SLICE]),
     .srch_rsp_valid      (srch_rsp_valid[3*LANES_PER_SLICE +: LANES_PER_SLICE]),
     .srch_rsp_kind       (srch_rsp_kind[3*LANES_PER_SLICE +: LANES_PER_SLICE]),
     .srch_rsp_tag        (srch_rsp_tag[3*TAG_BITS*LANES_PER_SLICE +: TAG_BITS*LANES_PER_SLICE]),
-    .srch_rsp_hit        (srch_rsp_hit[3*LANES_PER_SLICE +: LANES_PER_SLICE]),
     .srch_rsp_drop       (srch_rsp_drop[3*LANES_PER_SLICE +: LANES_PER_SLICE]),
-    .srch_rsp_ep_id      (srch_rsp_ep_id[3*EP_ID_BITS*LANES_PER_SLICE +: EP_ID_BITS*LANES_PER_SLICE]),
     .srch_rsp_ep_kind    (srch_rsp_ep_kind[3*LANES_PER_SLICE +: LANES_PER_SLICE]),
     .srch_rsp_ep_addr    (srch_rsp_ep_addr[3*ADDR_BITS*LANES_PER_SLICE +: ADDR_BITS*LANES_PER_SLICE]),
     .srch_rsp_ep_nexthop (srch_rsp_ep_nexthop[3*MAC_BITS*LANES_PER_SLICE +: MAC_BITS*LANES_PER_SLICE]),
@@ -310,18 +332,96 @@ module lofa_iwf
     .cfg_rsp_valid       (1'b0),
     .cfg_rsp_status      (8'd0),
     .cfg_rsp_data        ({ROW_BITS{1'b0}}),
-    .map_wr_valid        (map_wr_valid[3]),
-    .map_wr_read         (map_wr_read[3]),
-    .map_wr_target       (map_wr_target[3*2 +: 2]),
-    .map_wr_index        (map_wr_index[3*10 +: 10]),
-    .map_wr_data         (map_wr_data[3*MAP_DATA_BITS +: MAP_DATA_BITS]),
-    .map_rd_valid        (map_rd_valid[3]),
-    .map_rd_data         (map_rd_data[3*MAP_DATA_BITS +: MAP_DATA_BITS]),
+    .map_wr_valid        (slice_map_wr_valid[3]),
+    .map_wr_read         (slice_map_wr_read[3]),
+    .map_wr_target       (slice_map_wr_target[3*2 +: 2]),
+    .map_wr_index        (slice_map_wr_index[3*10 +: 10]),
+    .map_wr_data         (slice_map_wr_data[3*MAP_DATA_BITS +: MAP_DATA_BITS]),
+    .map_rd_valid        (slice_map_rd_valid[3]),
+    .map_rd_data         (slice_map_rd_data[3*MAP_DATA_BITS +: MAP_DATA_BITS]),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out            (scan_out[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
   );
+
+  // band edge registers
+  // search requests, commands and map accesses cross in registers outside the units, so that placement
+  // can put them between the slice's pins and the logic they serve; they take no extra cycle, since a
+  // search request lands here as its lane's arrival stage and each of the others replaces a register of
+  // the configuration unit
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_edge
+    localparam int L = slice * LANES_PER_SLICE;
+    localparam int N = LANES_PER_SLICE;
+
+    logic port_reset_n;
+
+    assign port_reset_n = reset_n[RESET_PORT + slice];
+
+    always_ff @(posedge clk) begin
+      if (!port_reset_n) begin
+        srch_req_valid[L +: N] <= '0;
+        slice_map_wr_valid[slice] <= 1'b0;
+        answer_valid[slice] <= 1'b0;
+      end else begin
+        srch_req_valid[L +: N] <= slice_srch_req_valid[L +: N];
+        slice_map_wr_valid[slice] <= map_send;
+        answer_valid[slice] <= slice_map_rd_valid[slice];
+      end
+    end
+
+    // search requests
+    always_ff @(posedge clk) begin
+      srch_req_kind[L +: N] <= slice_srch_req_kind[L +: N];
+      srch_req_tag[TAG_BITS*L +: TAG_BITS*N] <= slice_srch_req_tag[TAG_BITS*L +: TAG_BITS*N];
+      srch_req_key[KEY_BITS*L +: KEY_BITS*N] <= slice_srch_req_key[KEY_BITS*L +: KEY_BITS*N];
+      srch_req_flood[EP_ID_BITS*L +: EP_ID_BITS*N] <= slice_srch_req_flood[EP_ID_BITS*L +: EP_ID_BITS*N];
+      srch_req_src_kind[L +: N] <= slice_srch_req_src_kind[L +: N];
+      srch_req_src_addr[ADDR_BITS*L +: ADDR_BITS*N] <= slice_srch_req_src_addr[ADDR_BITS*L +: ADDR_BITS*N];
+    end
+
+    // map port, one register copy per slice
+    always_ff @(posedge clk) begin
+      if (map_send) begin
+        slice_map_wr_read[slice] <= map_read;
+        slice_map_wr_target[2*slice +: 2] <= map_target;
+        slice_map_wr_index[10*slice +: 10] <= map_index;
+        slice_map_wr_data[MAP_DATA_BITS*slice +: MAP_DATA_BITS] <= map_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (slice_map_rd_valid[slice])
+        answer_data[slice] <= slice_map_rd_data[MAP_DATA_BITS*slice +: MAP_DATA_BITS];
+    end
+  end
+
+  // configuration commands and replies, slice 0 only
+  always_ff @(posedge clk) begin
+    if (!reset_n[RESET_PORT]) begin
+      cfg_req_valid <= 1'b0;
+      slice_cfg_rsp_valid <= 1'b0;
+    end else begin
+      cfg_req_valid <= slice_cfg_req_valid[0];
+      slice_cfg_rsp_valid <= cfg_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slice_cfg_req_valid[0]) begin
+      cfg_req_opcode <= slice_cfg_req_opcode[7:0];
+      cfg_req_target <= slice_cfg_req_target[7:0];
+      cfg_req_index <= slice_cfg_req_index[15:0];
+      cfg_req_data <= slice_cfg_req_data[ROW_BITS-1:0];
+    end
+  end
+
+  // a reply is registered in the configuration unit and once more here, a cycle later, because the unit
+  // stands in the middle of the band and slice 0's pins are a slice away
+  always_ff @(posedge clk) begin
+    slice_cfg_rsp_status <= cfg_rsp_status;
+    slice_cfg_rsp_data <= cfg_rsp_data;
+  end
 
   // search engine, MAC and endpoint banks
   logic                          init_done;
@@ -353,7 +453,7 @@ module lofa_iwf
 
   lofa_search u_search (
     .clk                 (clk),
-    .rst_n               (reset_n[RESET_SEARCH]),
+    .rst_n               (search_reset_n),
     .init_done           (init_done),
     .srch_req_valid      (srch_req_valid),
     .srch_req_kind       (srch_req_kind),
@@ -366,9 +466,7 @@ module lofa_iwf
     .srch_rsp_valid      (srch_rsp_valid),
     .srch_rsp_kind       (srch_rsp_kind),
     .srch_rsp_tag        (srch_rsp_tag),
-    .srch_rsp_hit        (srch_rsp_hit),
     .srch_rsp_drop       (srch_rsp_drop),
-    .srch_rsp_ep_id      (srch_rsp_ep_id),
     .srch_rsp_ep_kind    (srch_rsp_ep_kind),
     .srch_rsp_ep_addr    (srch_rsp_ep_addr),
     .srch_rsp_ep_nexthop (srch_rsp_ep_nexthop),
@@ -427,21 +525,21 @@ module lofa_iwf
   lofa_config u_config (
     .clk               (clk),
     .rst_n             (reset_n[RESET_CONFIG]),
-    .cfg_req_valid     (slice_cfg_req_valid[0]),
-    .cfg_req_opcode    (slice_cfg_req_opcode[7:0]),
-    .cfg_req_target    (slice_cfg_req_target[7:0]),
-    .cfg_req_index     (slice_cfg_req_index[15:0]),
-    .cfg_req_data      (slice_cfg_req_data[ROW_BITS-1:0]),
+    .command_valid     (cfg_req_valid),
+    .opcode            (cfg_req_opcode),
+    .target            (cfg_req_target),
+    .index             (cfg_req_index),
+    .command_data      (cfg_req_data),
     .cfg_rsp_valid     (cfg_rsp_valid),
     .cfg_rsp_status    (cfg_rsp_status),
     .cfg_rsp_data      (cfg_rsp_data),
-    .map_wr_valid      (map_wr_valid),
-    .map_wr_read       (map_wr_read),
-    .map_wr_target     (map_wr_target),
-    .map_wr_index      (map_wr_index),
-    .map_wr_data       (map_wr_data),
-    .map_rd_valid      (map_rd_valid),
-    .map_rd_data       (map_rd_data),
+    .map_send          (map_send),
+    .map_read          (map_read),
+    .map_target        (map_target),
+    .map_index         (map_index),
+    .map_data          (map_data),
+    .answer_valid      (answer_valid),
+    .answer_data       (answer_data),
     .ep_valid          (cfg_ep_valid),
     .ep_write          (cfg_ep_write),
     .ep_mask           (cfg_ep_mask),

@@ -66,3 +66,77 @@ the lanes' search logic placed in the west strip up to 360 um from the banks;
 holding each bank's logic in its pair channel brought the bank hit path to
 -50 ps. Placement regions for the band are the next step (top placement
 record).
+
+Band timing in RTL
+------------------
+
+The top placement record lists the band's paths that placement does not
+close. Most of them were changed in the RTL without adding a cycle to any
+search, because every extra cycle of the DA search or of the search credits
+was seen in the throughput runs: with a register stage at the band's edge on
+the search request, response and credit, and the endpoint arbitration and
+address select in separate cycles, ``+test=workload256`` fell from 999 to 994,
+``+test=one_endpoint`` from 996 to 981 and ``+test=short`` from 897 to 827.
+Registering the lanes' grants per row cost ``+test=short`` another 19. The
+changes kept are these:
+
+* The search request lands in a register outside the search block, which is
+  the lane's arrival stage, and the lane writes its entry from it a cycle
+  later. Commands, map accesses and map answers land in or leave from
+  registers outside the configuration unit in the same way, and a reply is
+  registered once more there, which costs one cycle per command.
+* Each pair of MAC banks holds a copy of every lane's key, loaded when either
+  bank grants the lane, and the bank selects the key while it reads. The select
+  uses four copies of the delayed grant.
+* Each bank registers its own copy of the reset, of the clearing and of the
+  clearing row. The search block takes its reset a stage earlier, like the
+  slices, and each lane registers its own copy.
+* The writer's grant and read data are ORed over each row of banks and
+  registered, two cycles more on an age step that writes.
+* A lane presents its endpoint request already decoded to one bank, and the
+  endpoint bank's address is one AND-OR of the clearing row, the port row and
+  the winner's row.
+
+The search responses and credits still leave from the lanes' registers, and
+the lanes' grants and the endpoint read are unchanged. The SA search keeps 8
+cycles and the DA search 11 (12 in the frame latency table).
+
+The top was synthesized and placed in a build folder of its own with the slice
+views of the top placement record, on 4 threads. Run 2 left the reply
+registered in the configuration unit alone, and runs 1 and 3 moved the reply
+register out of the unit; run 1 also lacked the four grant copies.
+
+======================  ==================  ===================  ========  ========  =====
+Run                     Placement (ps)      Global route (ps)    Overflow  Cells     SLVT
+======================  ==================  ===================  ========  ========  =====
+committed RTL           -180.1 / -8,946     -328.6 / -157,550    47        97,337    17.6%
+run 1                   -158.9 / -2,207     -288.8 / -45,677     7         102,532   18.2%
+run 2                   -309.9 / -6,177     -459.1 / -41,063     6         103,491   25.6%
+run 3                   -316.1 / -10,141    -401.2 / -75,223     28        102,833   21.0%
+run 4, as committed     -171.1 / -2,438     -315.5 / -46,364     35        102,810   18.0%
+======================  ==================  ===================  ========  ========  =====
+
+Synthesis of run 4 gave 54,009 cells (19,711 flops) against 49,027 before.
+Figures are WNS and TNS, overflow is the last count of the placement step's
+global route. In run 4 the paths of the record through the key, the clearing,
+the writer's read data and grant, the endpoint address and the reset are no
+longer among the 20 worst. What fails is the register placement at the band's
+edge and the scan ports:
+
+::
+
+  answer_valid[2]$_DFF_P_/D                      687.22  858.33 -171.11
+  scan_out[31] (output)                          681.67  841.68 -160.01
+  slice_map_wr_valid[2]$_DFF_P_/D                686.16  788.43 -102.27
+  cfg_req_data[55]$_DFFE_PP_/D                   689.57  789.71 -100.13
+  u_slice3/srch_req_credit[0] (lofa_slice)       582.98  680.06  -97.08
+  u_search.g_lane[3].u_lane.bank_row[12]/D       690.60  771.37  -80.78
+  u_search.g_mac[15].u_bank.u_sram.u_ram/addr_in 668.70  743.65  -74.95
+
+The edge registers (``srch_req_*``, ``cfg_req_*``, ``slice_cfg_rsp_*``,
+``slice_map_wr_*``, ``answer_*``) belong to no placement region, and the
+placer draws them toward their logic rather than toward the slice's pins, so
+runs with the same structure differ by more than 150 ps. They need places at
+the band's edge facing their slice. The lane's operand select and index hash
+(``bank_row``) and the MAC address select were not changed. Clock tree,
+routing and sign-off timing were not run.

@@ -13,6 +13,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after placement"
 
+# test mode is held at 1 in shift mode, but scan uses muxed flops and the clock gates take scan_en, so no logic reads it
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "part of the test interface; scan flops and clock gates need only scan_en"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lofa_slice_func.sdc"]

@@ -24,13 +24,24 @@ module lofa_endpoint_bank
   output logic [ROW_BITS-1:0]         data
 );
 
-  logic [LANES-1:0] live;
-  logic [LANES-1:0] winner;
-  logic [LANES-1:0] served_next;
-  logic [7:0]       winner_row;
-  logic             sram_enable;
-  logic             sram_write;
-  logic [7:0]       sram_address;
+  logic                reset_n;
+  logic                clearing;
+  logic [7:0]          clear_address;
+  logic [LANES-1:0]    live;
+  logic [LANES-1:0]    winner;
+  logic [LANES-1:0]    served_next;
+  logic [7:0]          winner_row;
+  logic                sram_enable;
+  logic                sram_write;
+  logic [7:0]          sram_address;
+  logic [ROW_BITS-1:0] sram_data;
+
+  // local copies of the reset and of the clearing, as in the MAC banks
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+    clearing <= !init_done;
+    clear_address <= clear_row;
+  end
 
   // arbitration
   // a lane served last cycle still shows that request for one cycle, so it is masked; the winner, or
@@ -42,7 +53,7 @@ module lofa_endpoint_bank
     .WIDTH (LANES)
   ) u_arbiter (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n),
     .request (live),
     .enable  (!port_force),
     .grant   (winner)
@@ -60,27 +71,29 @@ module lofa_endpoint_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       served <= '0;
     else
       served <= served_next;
   end
 
   // bank access, clearing every row after reset
-  assign sram_enable = !init_done | (|winner) | port_take;
-  assign sram_write = !init_done | (port_take & port_write);
-  assign sram_address = !init_done ? clear_row : (port_take ? port_row : winner_row);
+  // the clearing, the port and the winner never meet, so the address is one AND-OR behind the arbiter
+  assign sram_enable = clearing | (|winner) | port_take;
+  assign sram_write = clearing | (port_take & port_write);
+  assign sram_address = ({8{clearing}} & clear_address) | ({8{port_take}} & port_row) | winner_row;
+  assign sram_data = port_data & {ROW_BITS{!clearing}};
 
   lofa_sram_256x128 u_sram (
     .clk        (clk),
     .enable     (sram_enable),
     .write      (sram_write),
     .address    (sram_address),
-    .write_data (port_data),
+    .write_data (sram_data),
     .read_data  (data)
   );
 
   // checks that hold from any state, so that a start before reset cannot trip them
-  a_lane_or_port: assert property (@(posedge clk) disable iff (!rst_n) !(port_take & (|winner)));
+  a_lane_or_port: assert property (@(posedge clk) disable iff (!reset_n) !(port_take & (|winner)));
 
 endmodule

@@ -18,9 +18,7 @@ module lofa_search
   output logic [LANES-1:0]              srch_rsp_valid,
   output logic [LANES-1:0]              srch_rsp_kind,
   output logic [LANES*TAG_BITS-1:0]     srch_rsp_tag,
-  output logic [LANES-1:0]              srch_rsp_hit,
   output logic [LANES-1:0]              srch_rsp_drop,
-  output logic [LANES*EP_ID_BITS-1:0]   srch_rsp_ep_id,
   output logic [LANES-1:0]              srch_rsp_ep_kind,
   output logic [LANES*ADDR_BITS-1:0]    srch_rsp_ep_addr,
   output logic [LANES*MAC_BITS-1:0]     srch_rsp_ep_nexthop,
@@ -64,7 +62,8 @@ module lofa_search
   localparam int ENDPOINT_BITS = 2 + ADDR_BITS + MAC_BITS;
   localparam int STARVE_CYCLES = 16;
 
-  // clearing after reset
+  // local reset and clearing after reset
+  logic                                        reset_n;
   logic [7:0]                                  clear_row;
   logic                                        checks_armed;
 
@@ -76,12 +75,11 @@ module lofa_search
 
   // MAC banks
   logic [MAC_BANKS-1:0]                        mac_writer_request;
-  logic [MAC_BANKS-1:0]                        mac_writer_force;
   logic [MAC_BANKS-1:0]                        mac_writer_granted;
   logic [MAC_BANKS-1:0][LANES-1:0]             mac_grant;
+  logic [MAC_BANKS/2-1:0][LANES-1:0][KEY_HI_BITS-1:0] pair_key;
   logic [1:0][WAY_BANKS-1:0]                   mac_hit;
   logic [1:0][WAY_BANKS-1:0][RESULT_BITS-1:0]  mac_result;
-  logic [MAC_BANKS-1:0]                        mac_writer_read;
   logic [MAC_BANKS-1:0]                        mac_writer_held;
   logic [MAC_BANKS-1:0][ROW_BITS-1:0]          mac_row;
 
@@ -91,9 +89,13 @@ module lofa_search
   logic [1:0][7:0]                             writer_row;
   logic [1:0]                                  writer_write;
   logic [1:0][ROW_BITS-1:0]                    writer_data;
+  logic [1:0]                                  writer_row_granted;
+  logic [1:0]                                  writer_row_held;
+  logic [1:0][ROW_BITS-1:0]                    writer_row_next;
+  logic [1:0][ROW_BITS-1:0]                    writer_row_data;
 
   // endpoint requests and banks
-  logic [LANES-1:0]                            endpoint_request;
+  logic [LANES-1:0][3:0]                       endpoint_request;
   logic [LANES-1:0][EP_ID_BITS-1:0]            endpoint_id;
   logic [LANES-1:0]                            endpoint_served;
   logic [LANES-1:0][LANES-1:0]                 endpoint_same;
@@ -111,13 +113,18 @@ module lofa_search
   // endpoint port
   logic [4:0]                                  port_wait;
   logic                                        port_starved;
-  logic [ROW_BITS-1:0]                         port_data;
   logic                                        port_read;
+
+  // local reset copy; the lanes and the banks register their own, since the search takes its reset one
+  // stage earlier than the other units
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // clearing after reset
   // every bank writes zero to one row per cycle for 256 cycles after reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       clear_row <= '0;
       init_done <= 1'b0;
     end else if (!init_done) begin
@@ -151,9 +158,7 @@ module lofa_search
       .rsp_valid        (srch_rsp_valid[lane]),
       .rsp_kind         (srch_rsp_kind[lane]),
       .rsp_tag          (srch_rsp_tag[lane*TAG_BITS +: TAG_BITS]),
-      .rsp_hit          (srch_rsp_hit[lane]),
       .rsp_drop         (srch_rsp_drop[lane]),
-      .rsp_ep_id        (srch_rsp_ep_id[lane*EP_ID_BITS +: EP_ID_BITS]),
       .rsp_ep_kind      (srch_rsp_ep_kind[lane]),
       .rsp_ep_addr      (srch_rsp_ep_addr[lane*ADDR_BITS +: ADDR_BITS]),
       .rsp_ep_nexthop   (srch_rsp_ep_nexthop[lane*MAC_BITS +: MAC_BITS]),
@@ -190,10 +195,29 @@ module lofa_search
       assign lane_row[lane] = bank_row[lane][WAY];
     end
 
-    // a bank ignores the writer in the cycle after granting it, since the writer sees its grant a
-    // cycle late and still asks then
-    assign mac_writer_request[bank] = wr_valid & init_done & (wr_bank == 4'(bank)) & !mac_writer_granted[bank];
-    assign mac_writer_force[bank] = mac_writer_request[bank] & writer_starved;
+    assign mac_writer_request[bank] = wr_valid & init_done & (wr_bank == 4'(bank));
+
+    // each lane's key is copied into the channel of a pair of banks when either bank grants the lane,
+    // so that the key crosses the band in a cycle of its own and is selected while the bank reads
+    if (INDEX % 2 == 0) begin : g_key
+      for (genvar lane = 0; lane < LANES; lane++) begin : g_copy
+        logic                   key_clk;
+        logic [KEY_HI_BITS-1:0] key;
+
+        lofa_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (mac_grant[bank][lane] | mac_grant[bank + 1][lane]),
+          .test_enable (test_enable),
+          .gated_clk   (key_clk)
+        );
+
+        always_ff @(posedge key_clk) begin
+          key <= bank_key[lane];
+        end
+
+        assign pair_key[bank / 2][lane] = key;
+      end
+    end
 
     lofa_mac_bank u_bank (
       .clk            (clk),
@@ -203,17 +227,16 @@ module lofa_search
       .clear_row      (clear_row),
       .request        (request),
       .writer_request (mac_writer_request[bank]),
-      .writer_force   (mac_writer_force[bank]),
+      .writer_force   (writer_starved),
       .grant          (mac_grant[bank]),
       .writer_granted (mac_writer_granted[bank]),
       .lane_row       (lane_row),
-      .lane_key       (bank_key),
+      .key_copy       (pair_key[bank / 2]),
       .writer_row     (writer_row[WAY]),
       .writer_write   (writer_write[WAY]),
       .writer_data    (writer_data[WAY]),
       .hit            (mac_hit[WAY][INDEX]),
       .row            (mac_row[bank]),
-      .writer_read    (mac_writer_read[bank]),
       .writer_held    (mac_writer_held[bank])
     );
 
@@ -238,13 +261,13 @@ module lofa_search
 
   // table writer port
   // each bank grants the writer a cycle that no lane requests, or any cycle after STARVE_CYCLES
-  // refusals; the writer is told from the banks' registers a cycle later, when the bank is accessed,
-  // so that no path runs from the lanes through a bank to the writer
+  // refusals; the grant is ORed over each row of banks and registered, so the writer is told a cycle
+  // after the bank access, and no path runs from the lanes through a bank to the writer
   assign writer_starved = writer_wait >= 5'(STARVE_CYCLES);
-  assign wr_grant = |mac_writer_granted;
+  assign wr_grant = |writer_row_granted;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       writer_wait <= '0;
     else if (wr_valid & init_done & !wr_grant)
       writer_wait <= writer_wait + 1'b1;
@@ -258,23 +281,39 @@ module lofa_search
     for (int way = 0; way < 2; way++) begin
       writer_row[way] <= wr_row;
       writer_write[way] <= wr_write;
-      writer_data[way] <= wr_data & {ROW_BITS{init_done}};
+      writer_data[way] <= wr_data;
     end
   end
 
-  // writer reads, from the row register of the bank that holds one
+  // writer reads, from the row register of the bank that holds one, ORed over each row of banks and
+  // registered, so they reach the writer a cycle after the bank's row register
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      wr_rdata_valid <= 1'b0;
-    else
-      wr_rdata_valid <= |mac_writer_read;
+    if (!reset_n) begin
+      writer_row_granted <= '0;
+      writer_row_held <= '0;
+    end else begin
+      for (int way = 0; way < 2; way++) begin
+        writer_row_granted[way] <= |mac_writer_granted[way * WAY_BANKS +: WAY_BANKS];
+        writer_row_held[way] <= |mac_writer_held[way * WAY_BANKS +: WAY_BANKS];
+      end
+    end
   end
 
   always_comb begin
-    wr_rdata = '0;
-    for (int bank = 0; bank < MAC_BANKS; bank++)
-      wr_rdata = wr_rdata | ({ROW_BITS{mac_writer_held[bank]}} & mac_row[bank]);
+    for (int way = 0; way < 2; way++) begin
+      writer_row_next[way] = '0;
+      for (int index = 0; index < WAY_BANKS; index++)
+        writer_row_next[way] = writer_row_next[way] |
+          ({ROW_BITS{mac_writer_held[way * WAY_BANKS + index]}} & mac_row[way * WAY_BANKS + index]);
+    end
   end
+
+  always_ff @(posedge clk) begin
+    writer_row_data <= writer_row_next;
+  end
+
+  assign wr_rdata_valid = |writer_row_held;
+  assign wr_rdata = writer_row_data[0] | writer_row_data[1];
 
   // endpoint requests; lanes on one bank that ask for the same row are marked pairwise
   always_comb begin
@@ -283,7 +322,7 @@ module lofa_search
       for (int j = 0; j < LANES; j++)
         endpoint_same[i][j] = (endpoint_id[i][7:0] == endpoint_id[j][7:0]);
       for (int k = 0; k < EP_BANKS; k++)
-        ep_bank_request[k][i] = endpoint_request[i] & (endpoint_id[i][EP_ID_BITS-1:8] == 2'(k));
+        ep_bank_request[k][i] = endpoint_request[i][k];
     end
   end
 
@@ -305,7 +344,7 @@ module lofa_search
       .served     (ep_served[k]),
       .port_row   (ep_row),
       .port_write (ep_write),
-      .port_data  (port_data),
+      .port_data  (ep_wdata),
       .data       (ep_data[k])
     );
 
@@ -327,7 +366,7 @@ module lofa_search
   assign port_take = port_starved | (port_request & !(|(ep_busy & ep_mask)));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ep_grant <= 1'b0;
       port_wait <= '0;
     end else begin
@@ -339,11 +378,9 @@ module lofa_search
     end
   end
 
-  assign port_data = ep_wdata & {ROW_BITS{init_done}};
-
   // port reads land in the caller's registers in the cycle after the bank read
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       port_read <= 1'b0;
     else
       port_read <= port_take & !ep_write;
@@ -351,6 +388,5 @@ module lofa_search
 
   assign ep_rdata_valid = port_read;
   assign ep_rdata = ep_data;
-
 
 endmodule

@@ -10,7 +10,7 @@ module lofa_search_lane
   input  logic                                  test_enable,
   input  logic                                  checks_armed,
 
-  // search port
+  // search port, as registered at the band's edge; these registers are the lane's arrival stage
   input  logic                                  req_valid,
   input  logic                                  req_kind,
   input  logic [TAG_BITS-1:0]                   req_tag,
@@ -23,9 +23,7 @@ module lofa_search_lane
   output logic                                  rsp_valid,
   output logic                                  rsp_kind,
   output logic [TAG_BITS-1:0]                   rsp_tag,
-  output logic                                  rsp_hit,
   output logic                                  rsp_drop,
-  output logic [EP_ID_BITS-1:0]                 rsp_ep_id,
   output logic                                  rsp_ep_kind,
   output logic [ADDR_BITS-1:0]                  rsp_ep_addr,
   output logic [MAC_BITS-1:0]                   rsp_ep_nexthop,
@@ -50,8 +48,8 @@ module lofa_search_lane
   input  logic [1:0][7:0]                       bank_hit,
   input  logic [1:0][7:0][RESULT_BITS-1:0]      bank_result,
 
-  // endpoint reads
-  output logic                                  endpoint_request,
+  // endpoint reads, requested of one bank
+  output logic [3:0]                            endpoint_request,
   output logic [EP_ID_BITS-1:0]                 endpoint_id,
   input  logic                                  endpoint_served,
   input  logic [3:0][ENDPOINT_BITS-1:0]         endpoint_data
@@ -89,6 +87,9 @@ module lofa_search_lane
       below[e] = below[e-1] | candidate[e-1];
     return candidate & ~below;
   endfunction
+
+  // local reset copy
+  logic                                  reset_n;
 
   // entry storage
   logic [ENTRIES-1:0]                    busy;
@@ -193,6 +194,7 @@ module lofa_search_lane
   logic [ENDPOINT_SLOTS-1:0]             slot_unserved;
   logic [SLOT_BITS-1:0]                  request_next;
   logic [ENDPOINT_SLOTS-1:0]             unserved_next;
+  logic [EP_ID_BITS-1:0]                 request_id;
   logic                                  room;
   logic [ENTRIES-1:0]                    flood_waiting;
   logic [ENTRIES-1:0]                    flood_pick;
@@ -233,47 +235,46 @@ module lofa_search_lane
   // credits
   logic [ENTRIES-1:0]                    idle;
 
-  // landing
-  // the request is written straight into a free entry; the entry after it is chosen from the
-  // registered busy bits, so the port only selects between two precomputed candidates
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // arrival stage, where the request is written into a free entry and the bank of each way is hashed;
+  // the entry after it is chosen from the registered busy bits, so the arrival only selects between two
+  // precomputed candidates
+  assign in_valid = req_valid;
+  assign in_entry = alloc;
+  assign in_group = (req_kind == SEARCH_DA) & req_key[GROUP_BIT];
+  assign in_key = req_key;
+  assign landing = {ENTRIES{in_valid}} & in_entry;
+
   assign land_word = {req_kind, req_tag, req_key, req_src_kind, req_src_addr[ADDR_BITS-1:EP_ID_BITS],
                       (req_kind == SEARCH_SA) ? req_src_addr[EP_ID_BITS-1:0] : req_flood};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       busy <= '0;
       alloc <= ENTRIES'(1);
     end else begin
-      busy <= (busy & ~release_entry) | ({ENTRIES{req_valid}} & alloc);
+      busy <= (busy & ~release_entry) | landing;
       alloc <= req_valid ? lowest(~busy & ~alloc) : lowest(~busy);
     end
   end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic                 word_clk;
-    logic                 bank_clk;
+    logic                 entry_clk;
     logic [WORD_BITS-1:0] word;
     logic [1:0][2:0]      bank;
 
-    lofa_clock_gate u_word_gate (
+    lofa_clock_gate u_gate (
       .clk         (clk),
-      .enable      (req_valid & alloc[e]),
+      .enable      (landing[e]),
       .test_enable (test_enable),
-      .gated_clk   (word_clk)
+      .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge word_clk) begin
+    always_ff @(posedge entry_clk) begin
       word <= land_word;
-    end
-
-    lofa_clock_gate u_bank_gate (
-      .clk         (clk),
-      .enable      (in_valid & in_entry[e]),
-      .test_enable (test_enable),
-      .gated_clk   (bank_clk)
-    );
-
-    always_ff @(posedge bank_clk) begin
       bank <= in_bank;
     end
 
@@ -282,27 +283,11 @@ module lofa_search_lane
     assign entry_sa[e] = (word[WORD_KIND] == SEARCH_SA);
   end
 
-  // arrival stage, where the bank of each way is hashed
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      in_valid <= 1'b0;
-    else
-      in_valid <= req_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    in_entry <= alloc;
-    in_group <= (req_kind == SEARCH_DA) & req_key[GROUP_BIT];
-    in_key <= req_key;
-  end
-
   always_comb begin
     logic [7:0] unused_row;
     for (int w = 0; w < 2; w++)
       {in_bank[w], unused_row} = mac_index(w[0], in_key);
   end
-
-  assign landing = {ENTRIES{in_valid}} & in_entry;
 
   // presentation
   // one entry per cycle offers every half it still has to search; entries waiting since an
@@ -328,7 +313,7 @@ module lofa_search_lane
   assign present_new = in_valid & !in_group & !(|waiting_search);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       present_ways <= '0;
       present_entry <= '0;
       turn <= '1;
@@ -362,7 +347,7 @@ module lofa_search_lane
 
   // grant stage: last cycle's presentation addresses the banks that granted it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       granted_entry <= '0;
       granted_ways <= '0;
     end else begin
@@ -382,7 +367,7 @@ module lofa_search_lane
 
   // flight stage: the banks read
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       flight_valid <= '0;
     else
       flight_valid <= granted_ways & bank_granted;
@@ -397,7 +382,7 @@ module lofa_search_lane
   // compare stage: the banks compare and register their results; the entry's fields are selected
   // here, so that the result stage starts from registers
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       compare_valid <= '0;
     else
       compare_valid <= flight_valid;
@@ -434,7 +419,7 @@ module lofa_search_lane
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       result_valid <= '0;
     else
       result_valid <= compare_valid;
@@ -505,7 +490,7 @@ module lofa_search_lane
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       sa_valid <= 1'b0;
     else
       sa_valid <= complete_sa & report_event_valid;
@@ -606,7 +591,7 @@ module lofa_search_lane
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       slot_head <= '0;
       check_slot <= '0;
       slot_request <= '0;
@@ -634,26 +619,31 @@ module lofa_search_lane
     unserved_next = count(slot_unserved, push, endpoint_served);
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      endpoint_request <= 1'b0;
-    else
-      endpoint_request <= unserved_next[0];
-  end
-
   // a push lands in the request register when it becomes the oldest slot not yet served; the select
   // leaves the push itself out, since with no push the register is not looked at
-  always_ff @(posedge clk) begin
+  always_comb begin
     if ((slot_tail == request_next) & !slot_unserved[ENDPOINT_SLOTS-1])
-      endpoint_id <= push_id;
+      request_id = push_id;
     else
-      endpoint_id <= slot_id[request_next];
+      request_id = slot_id[request_next];
+  end
+
+  // the bank is decoded here, so that the banks arbitrate straight from registers
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      endpoint_request <= '0;
+    else
+      endpoint_request <= {4{unserved_next[0]}} & (4'(1) << request_id[EP_ID_BITS-1:8]);
+  end
+
+  always_ff @(posedge clk) begin
+    endpoint_id <= request_id;
   end
 
   // endpoint read data, which arrives in the cycle that shows the request served, while the request
   // register still holds its ID, and lands straight in the response registers
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       check_valid <= 1'b0;
     else
       check_valid <= endpoint_served;
@@ -690,7 +680,7 @@ module lofa_search_lane
   assign answer = check_valid & !retry;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       retry_pending <= 1'b0;
     else
       retry_pending <= retry;
@@ -718,7 +708,7 @@ module lofa_search_lane
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       rsp_valid <= 1'b0;
     else
       rsp_valid <= answer | respond_later | respond_now;
@@ -727,14 +717,12 @@ module lofa_search_lane
   always_ff @(posedge clk) begin
     rsp_kind <= check_valid ? SEARCH_DA : SEARCH_SA;
     rsp_tag <= check_valid ? slot_tag[slot_head] : select_tag;
-    rsp_hit <= check_valid & slot_hit[slot_head];
     rsp_drop <= check_valid & (!endpoint_valid | (endpoint_kind == slot_ingress[slot_head]));
-    rsp_ep_id <= slot_id[slot_head];
   end
 
   // entry state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       searching <= '0;
       pending <= '0;
       out <= '0;
@@ -805,13 +793,13 @@ module lofa_search_lane
   // one entry is released a cycle, so each release is one credit pulse and no count is kept
   always_comb begin
     for (int e = 0; e < ENTRIES; e++)
-      idle[e] = busy[e] & !landing[e] & !searching[e] & !(|out[e]) & !waiting[e];
+      idle[e] = busy[e] & !searching[e] & !(|out[e]) & !waiting[e];
   end
 
   assign release_entry = lowest(idle);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       req_credit <= 1'b0;
     else
       req_credit <= |idle;
@@ -820,11 +808,11 @@ module lofa_search_lane
   // checks
   // they are armed once the tables are cleared, which only a reset starts, so that a random
   // state ahead of the first reset does not trip them
-  a_room_on_arrival: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+  a_room_on_arrival: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     req_valid |-> (|alloc));
-  a_credits_bounded: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+  a_credits_bounded: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     ($countones(busy) + 32'(req_credit)) <= SEARCH_CREDITS);
-  a_push_has_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+  a_push_has_room: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     push & !check_valid |-> room);
 
 endmodule

@@ -32,9 +32,7 @@ module lofa_slice
   input  logic [LANES_PER_SLICE-1:0]            srch_rsp_valid,
   input  logic [LANES_PER_SLICE-1:0]            srch_rsp_kind,
   input  logic [LANES_PER_SLICE*TAG_BITS-1:0]   srch_rsp_tag,
-  input  logic [LANES_PER_SLICE-1:0]            srch_rsp_hit,
   input  logic [LANES_PER_SLICE-1:0]            srch_rsp_drop,
-  input  logic [LANES_PER_SLICE*EP_ID_BITS-1:0] srch_rsp_ep_id,
   input  logic [LANES_PER_SLICE-1:0]            srch_rsp_ep_kind,
   input  logic [LANES_PER_SLICE*ADDR_BITS-1:0]  srch_rsp_ep_addr,
   input  logic [LANES_PER_SLICE*MAC_BITS-1:0]   srch_rsp_ep_nexthop,
@@ -112,9 +110,7 @@ module lofa_slice
   logic [LANES_PER_SLICE-1:0]            srch_rsp_valid_q;
   logic [LANES_PER_SLICE-1:0]            srch_rsp_kind_q;
   logic [LANES_PER_SLICE*TAG_BITS-1:0]   srch_rsp_tag_q;
-  logic [LANES_PER_SLICE-1:0]            srch_rsp_hit_q;
   logic [LANES_PER_SLICE-1:0]            srch_rsp_drop_q;
-  logic [LANES_PER_SLICE*EP_ID_BITS-1:0] srch_rsp_ep_id_q;
   logic [LANES_PER_SLICE-1:0]            srch_rsp_ep_kind_q;
   logic [LANES_PER_SLICE*ADDR_BITS-1:0]  srch_rsp_ep_addr_q;
   logic [LANES_PER_SLICE*MAC_BITS-1:0]   srch_rsp_ep_nexthop_q;
@@ -132,9 +128,7 @@ module lofa_slice
   always_ff @(posedge clk) begin
     srch_rsp_kind_q <= srch_rsp_kind;
     srch_rsp_tag_q <= srch_rsp_tag;
-    srch_rsp_hit_q <= srch_rsp_hit;
     srch_rsp_drop_q <= srch_rsp_drop;
-    srch_rsp_ep_id_q <= srch_rsp_ep_id;
     srch_rsp_ep_kind_q <= srch_rsp_ep_kind;
     srch_rsp_ep_addr_q <= srch_rsp_ep_addr;
     srch_rsp_ep_nexthop_q <= srch_rsp_ep_nexthop;
@@ -299,9 +293,7 @@ module lofa_slice
       .srch_rsp_valid      (srch_rsp_valid_q[l]),
       .srch_rsp_kind       (srch_rsp_kind_q[l]),
       .srch_rsp_tag        (srch_rsp_tag_q[l * TAG_BITS +: TAG_BITS]),
-      .srch_rsp_hit        (srch_rsp_hit_q[l]),
       .srch_rsp_drop       (srch_rsp_drop_q[l]),
-      .srch_rsp_ep_id      (srch_rsp_ep_id_q[l * EP_ID_BITS +: EP_ID_BITS]),
       .srch_rsp_ep_kind    (srch_rsp_ep_kind_q[l]),
       .srch_rsp_ep_addr    (srch_rsp_ep_addr_q[l * ADDR_BITS +: ADDR_BITS]),
       .srch_rsp_ep_nexthop (srch_rsp_ep_nexthop_q[l * MAC_BITS +: MAC_BITS]),

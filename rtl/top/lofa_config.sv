@@ -6,26 +6,28 @@ module lofa_config
   input  logic                          clk,
   input  logic                          rst_n,
 
-  // commands from slice 0 and their replies
-  input  logic                          cfg_req_valid,
-  input  logic [7:0]                    cfg_req_opcode,
-  input  logic [7:0]                    cfg_req_target,
-  input  logic [15:0]                   cfg_req_index,
-  input  logic [ROW_BITS-1:0]           cfg_req_data,
+  // commands from slice 0, held in the band's edge registers from one valid to the next, and the
+  // replies
+  input  logic                          command_valid,
+  input  logic [7:0]                    opcode,
+  input  logic [7:0]                    target,
+  input  logic [15:0]                   index,
+  input  logic [ROW_BITS-1:0]           command_data,
 
   output logic                          cfg_rsp_valid,
   output logic [7:0]                    cfg_rsp_status,
   output logic [ROW_BITS-1:0]           cfg_rsp_data,
 
-  // map and register access, one register copy per slice
-  output logic [SLICES-1:0]             map_wr_valid,
-  output logic [SLICES-1:0]             map_wr_read,
-  output logic [SLICES*2-1:0]           map_wr_target,
-  output logic [SLICES*10-1:0]          map_wr_index,
-  output logic [SLICES*MAP_DATA_BITS-1:0] map_wr_data,
+  // map and register access, which the edge registers of every slice take when map_send is set, and the
+  // slices' answers, held in the edge registers
+  output logic                          map_send,
+  output logic                          map_read,
+  output logic [1:0]                    map_target,
+  output logic [9:0]                    map_index,
+  output logic [MAP_DATA_BITS-1:0]      map_data,
 
-  input  logic [SLICES-1:0]             map_rd_valid,
-  input  logic [SLICES*MAP_DATA_BITS-1:0] map_rd_data,
+  input  logic [SLICES-1:0]             answer_valid,
+  input  logic [SLICES-1:0][MAP_DATA_BITS-1:0] answer_data,
 
   // endpoint table
   output logic                          ep_valid,
@@ -72,48 +74,7 @@ module lofa_config
 
   state_t state;
 
-  // command landing register
-  // the data lands beside the slice port and is copied into the working register while the command is
-  // decoded, because the working register feeds every slice and both tables
-  logic                command_valid;
-  logic [7:0]          opcode;
-  logic [7:0]          target;
-  logic [15:0]         index;
-  logic [ROW_BITS-1:0] command_data;
   logic [ROW_BITS-1:0] data;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      command_valid <= 1'b0;
-    else
-      command_valid <= cfg_req_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (cfg_req_valid) begin
-      opcode <= cfg_req_opcode;
-      target <= cfg_req_target;
-      index <= cfg_req_index;
-      command_data <= cfg_req_data;
-    end
-  end
-
-  // slice answers land in registers too
-  logic [SLICES-1:0]        answer_valid;
-  logic [MAP_DATA_BITS-1:0] answer_data [SLICES];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      answer_valid <= '0;
-    else
-      answer_valid <= map_rd_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++)
-      if (map_rd_valid[s])
-        answer_data[s] <= map_rd_data[MAP_DATA_BITS*s +: MAP_DATA_BITS];
-  end
 
   // decode
   logic       is_write;
@@ -379,27 +340,11 @@ module lofa_config
   assign mac_row = index[7:0];
   assign mac_wdata = data;
 
-  // slice commands, one register copy per slice
-  logic map_send;
-
+  // slice commands
   assign map_send = (state == EXECUTE) && (status == STATUS_OK) && to_slices;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      map_wr_valid <= '0;
-    else
-      map_wr_valid <= {SLICES{map_send}};
-  end
-
-  always_ff @(posedge clk) begin
-    if (map_send) begin
-      for (int s = 0; s < SLICES; s++) begin
-        map_wr_read[s] <= !is_write;
-        map_wr_target[2*s +: 2] <= slice_target;
-        map_wr_index[10*s +: 10] <= index[9:0];
-        map_wr_data[MAP_DATA_BITS*s +: MAP_DATA_BITS] <= data[MAP_DATA_BITS-1:0];
-      end
-    end
-  end
+  assign map_read = !is_write;
+  assign map_target = slice_target;
+  assign map_index = index[9:0];
+  assign map_data = data[MAP_DATA_BITS-1:0];
 
 endmodule

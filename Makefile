@@ -8,6 +8,7 @@ BUILD := build
 -include flow/flow.mk
 -include model/murphi/model.mk
 -include flow/scan_sim.mk
+-include flow/signoff.mk
 
 .PHONY: help bench bench-slice lock ci signoff
 

@@ -1,0 +1,3 @@
+create_clock -name clk -period 740.7 [get_ports clk]
+set_input_delay 0 -clock clk [get_ports d]
+set_output_delay 0 -clock clk [get_ports {q0 q1}]

@@ -10,6 +10,13 @@ estimate_parasitics -placement
 # port buffers
 # placement leaves a few ports wired straight to logic, so every port gets a buffer of its own
 buffer_ports -inputs -outputs
+# later repair must not split a port's net, which would put logic straight on the port again
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni {clk ref_clk}} {
+    $net setDoNotTouch 1
+  }
+}
 
 # SRAM clock pins
 # the tree builder would put the SRAMs on a tree of their own, clocked apart from the registers that
@@ -27,9 +34,13 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 
 # the tree aims under the clock slew limit, to leave room for routed wires
 set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
-clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr $::env(CTS_NDR)
+if {[info exists ::env(CTS_SPINE_TCL)]} {
+  source $::env(FLOW_DIR)/$::env(CTS_SPINE_TCL)
+} else {
+  clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr $::env(CTS_NDR)
+}
 
 # leaf nets of the ungated tree, found by walking buffers from the clock port
 proc leaf_nets {net} {

@@ -14,16 +14,22 @@ report_tns -max
 report_worst_slack -min
 
 # repair on routed estimates, then route again what the repair moved
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+# at the top the design repair also buffers every long net and every net over a slice, which added 64,000 buffers
+# and overflowed the band, so a level can leave it to the repair before the tree (GRT_REPAIR_DESIGN = 0)
+if {$::env(GRT_REPAIR_DESIGN)} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+}
 
 estimate_parasitics -global_routing
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # cells that the timing repair made smaller can break the slew limits again
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+if {$::env(GRT_REPAIR_DESIGN)} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_timing.rpt

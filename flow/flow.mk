@@ -112,8 +112,13 @@ final: $(BUILD_DIR)/final/final.odb
 
 # the top's floorplan needs the slice's views
 ifneq ($(DESIGN_NAME),lofa_slice)
+# the top's own settings stay out of the slice's make, which would take them from the environment
+TOP_ONLY_VARS = PLACE_REGIONS_TCL PLACE_REGIONS_HASH CTS_SPINE_TCL CTS_SPINE_HASH SPINE_ROOT_BUF SPINE_BUF SPINE_TAP_BUF \
+  SPINE_PAD_BUF SPINE_LAYERS SPINE_BUF_DISTANCE SLICE_GDS LONG_NET_LAYERS ENDPOINT_PAIR_CHANNEL
+
 build/lofa_slice/views/views.done: FORCE
-	@$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk DESIGN_NAME=lofa_slice BUILD_DIR=build/lofa_slice \
+	@env $(foreach name,$(TOP_ONLY_VARS),-u $(name)) \
+	  $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk DESIGN_NAME=lofa_slice BUILD_DIR=build/lofa_slice \
 	  SYNTH_NETLIST=build/lofa_slice/synth/synth.v SDC_FILE=constraints/lofa_slice_func.sdc views
 endif
 
@@ -243,7 +248,7 @@ views: $(VIEWS_DIR)/views.done
 
 $(VIEWS_DIR)/inputs.sha: FORCE | $(BUILD_DIR)/final/final.odb
 	$(call stamp,$(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/final.spef $(COMMON_INPUTS) $(FLOW_DIR)/views.tcl \
-	  $(FLOW_DIR)/cts_constraints.tcl $(call hook,views),\
+	  $(FLOW_DIR)/abstract_pins.py $(FLOW_DIR)/cts_constraints.tcl $(call hook,views),\
 	  $(COMMON_SETTINGS) $(VIEW_CORNERS) $(foreach name,$(PLACE_VARS) $(CTS_VARS),$(name)=$($(name))))
 
 $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/inputs.sha
@@ -255,6 +260,7 @@ $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/inputs.sha
 	    || { tail -n 30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	@ls $(VIEW_FILES) > /dev/null
+	@python3 $(FLOW_DIR)/abstract_pins.py $(VIEWS_DIR)/$(DESIGN_NAME).lef
 	@touch $@
 
 # picture of the placed layout, and a map of its routing congestion

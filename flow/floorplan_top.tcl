@@ -40,7 +40,16 @@ set band_bottom [expr {$margin + 2 * $slice_height + 2 * $channel}]
 set band_top [expr {$band_bottom + $band_height}]
 puts [format "outline %.3f x %.3f um, slices %.3f x %.3f um, band %.3f um" $width $height $slice_width $slice_height $band_height]
 
-initialize_floorplan -site $::env(PLACE_SITE) -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+# the grid draws no rail on the die's edge, so the core stops a row short of the north edge
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL" && $site ne ""} {
+    break
+  }
+}
+set row_height [microns [$site getHeight]]
+initialize_floorplan -site $::env(PLACE_SITE) -die_area "0 0 $width $height" \
+  -core_area "0 0 $width [expr {$height - $row_height}]"
 source $::env(MAKE_TRACKS)
 
 # slices
@@ -114,18 +123,28 @@ foreach bterm [$block getBTerms] {
   dict set placed $name 1
 }
 
+# the scan ports of the chains through slices 2 and 3 sit on the north edge, the rest on the south edge
+set slice_chains [dict get $slice_bits scan_in]
 set south_names [list clk rst_n scan_en test_mode ref_clk ref_rst_n]
+set north_names {}
 foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
-  if {[regexp {^scan_(in|out)\[} $bterm]} {
-    lappend south_names $bterm
+  if {[regexp {^scan_(in|out)\[([0-9]+)\]} $bterm -> direction chain]} {
+    set slice [expr {$chain / $slice_chains}]
+    if {$slice == 2 || $slice == 3} {
+      lappend north_names $bterm
+    } else {
+      lappend south_names $bterm
+    }
   }
 }
 set step [expr {4 * 0.048}]
-set x [expr {$step}]
-foreach name $south_names {
-  place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location "$x 0" -force_to_die_boundary
-  dict set placed $name 1
-  set x [expr {$x + $step}]
+foreach names [list $south_names $north_names] y [list 0 $height] {
+  set x $step
+  foreach name $names {
+    place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location "$x $y" -force_to_die_boundary
+    dict set placed $name 1
+    set x [expr {$x + $step}]
+  }
 }
 
 foreach bterm [$block getBTerms] {
@@ -154,6 +173,19 @@ foreach bterm [$block getBTerms] {
 }
 set_net_routing -layers $::env(LONG_NET_LAYERS) [get_nets [dict keys $long_nets]]
 puts "[dict size $long_nets] long nets on $::env(LONG_NET_LAYERS)"
+
+# tie cells
+# the slices' constant inputs take a tie cell each, beside the pin, since one tie would cross three slices
+# they stand on the pins for now, off the rows, so placement takes them as unplaced
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus UNPLACED
+  }
+}
 
 write_db $out/floorplan.odb
 write_def $out/floorplan.def

@@ -41,21 +41,29 @@ dict for {box names} $channels {
 }
 
 # groups by hierarchy name
-# registers, clock gates and SRAMs keep the names of their units; the configuration registers that face one slice
-# (its map port, and the command port of slice 0) stand at the end of the middle column toward that slice
+# registers, clock gates and SRAMs keep the names of their units; the band's edge registers for each slice's
+# search, map and configuration ports stand in the channel between the band and the slices that they serve
+set edge_widths {srch_req_key 72 srch_req_src_addr 48 srch_req_flood 10 srch_req_tag 4 srch_req_valid 1
+  srch_req_kind 1 srch_req_src_kind 1 slice_map_wr_data 64 slice_map_wr_index 10 slice_map_wr_target 2
+  slice_map_wr_valid 1 slice_map_wr_read 1 answer_data 64 answer_valid 1}
+
 proc unit_group {name} {
+  global edge_widths
   set name [string map {\\ {}} $name]
+  if {[regexp {^((?:srch_req|slice_map_wr|answer)_[a-z_]+)\[([0-9]+)\]} $name -> bus bit]} {
+    set slice [expr {$bit / [dict get $edge_widths $bus]}]
+    return [expr {$slice < 2 ? "edge_south" : "edge_north"}]
+  }
+  if {[regexp {^(cfg_req|slice_cfg_rsp)_} $name]} {
+    return edge_south
+  }
   if {[regexp {^u_search\.g_lane\[[0-9]+\]\.} $name]} {
     return lanes
   }
   if {[regexp {^u_search\.g_mac\[([0-9]+)\]\.} $name -> index]} {
     return mac$index
   }
-  if {[regexp {^u_config\.map_wr_(data|index|target|valid|read)\[([0-9]+)\]} $name -> field bit]} {
-    set slice [expr {$bit / [dict get {data 64 index 10 target 2 valid 1 read 1} $field]}]
-    return [expr {$slice < 2 ? "config_south" : "config_north"}]
-  }
-  if {[regexp {^u_config\.(command_valid|command_data|opcode|target|index|cfg_rsp_)} $name]} {
+  if {[regexp {^u_config\.cfg_rsp_} $name]} {
     return config_south
   }
   if {[regexp {^(u_search|u_learn_queue|u_table_writer|u_config|u_aging|u_endpoint_port)\.} $name]} {
@@ -167,10 +175,14 @@ dict for {box names} $channels {
 }
 
 # the endpoint banks' logic, the table writer, the learn queue, the configuration unit and the aging in the middle
-# column, with the configuration's slice ports at its ends
+# column, with the configuration's reply register at its south end
 dict set groups config_south [make_region config_south [list [list $middle_x0 $south_bottom $middle_x1 $south_top]]]
-dict set groups config_north [make_region config_north [list [list $middle_x0 $north_bottom $middle_x1 $north_top]]]
 dict set groups middle [make_region middle [list [list $middle_x0 $south_bottom $middle_x1 $north_top]]]
+
+# the edge registers in the channels that face the slices
+set channel [expr {round($::env(BLOCK_CHANNEL) * $dbu)}]
+dict set groups edge_south [make_region edge_south [list [list $band_x0 [expr {$south_bottom - $channel}] $band_x1 $south_bottom]]]
+dict set groups edge_north [make_region edge_north [list [list $band_x0 $north_top $band_x1 [expr {$north_top + $channel}]]]]
 
 # the lanes share the strip on both sides of the middle column, so that each one reaches every bank
 dict set groups lanes [make_region lanes [list [list $band_x0 $south_top $middle_x0 $north_bottom] \

@@ -86,6 +86,8 @@ foreach corner $::env(CORNERS) {
   set arrivals {}
   foreach pin $registers {
     if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+    # a hardened partition's pin shows the arrival at its tree, not at its registers
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     set arrival [clock_arrival $pin $corner]
     if {$arrival ne ""} {
       dict set arrivals [get_full_name $pin] $arrival
@@ -102,6 +104,7 @@ foreach corner $::env(CORNERS) {
   set worst_register ""
   dict for {name cell} $port_registers {
     foreach pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+      if {![dict exists $arrivals [get_full_name $pin]]} continue
       set offset [expr {[dict get $arrivals [get_full_name $pin]] - $mean}]
       if {abs($offset) > abs($worst_offset)} {
         set worst_offset $offset

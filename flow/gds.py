@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -19,10 +20,11 @@ def main():
     technology.load(args.tech)
     options = technology.load_layout_options
     lefdef = options.lefdef_config
-    # the technology's own LEF path is relative to the DEF and would be lost from another folder
-    lefdef.lef_files = args.lef
+    # the technology's own LEF path is relative to the DEF and would be lost from another folder, and the reader
+    # also takes the files named here relative to the DEF, so they go in as absolute paths
+    lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
     lefdef.read_lef_with_def = False
-    lefdef.macro_layout_files = args.cells
+    lefdef.macro_layout_files = [os.path.abspath(path) for path in args.cells]
     lefdef.macro_resolution_mode = 2
 
     layout = db.Layout()

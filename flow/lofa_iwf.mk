@@ -31,8 +31,9 @@ PLACE_REGIONS_HASH := $(firstword $(shell sha256sum $(FLOW_DIR)/$(PLACE_REGIONS_
 PLACE_VARS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_REGIONS_TCL PLACE_REGIONS_HASH
 
 # detailed placement and repair
-# 110 ps less 28% is B0's 80 ps on data nets
-SLEW_MARGIN = 28
+# the top repairs slews to the 110 ps limit alone, since B0's 80 ps took 16,000 buffers at global route and
+# overflowed the band's middle; B0's rule comes by ECO
+SLEW_MARGIN = 0
 CAP_MARGIN = 0
 SETUP_SLACK_MARGIN = 0
 HOLD_SLACK_MARGIN = 10
@@ -40,3 +41,51 @@ REPAIR_VARS = SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 
 # picture, at 0.1 um a pixel shrunk by this factor
 PICTURE_SHRINK = 8
+
+# clock tree
+# the band's tree is built from the port and then fed from a tap on the spine, which also feeds each slice
+CTS_WIRE_LAYER = M5
+MIN_CLOCK_ROUTING_LAYER = M4
+MAX_CLOCK_ROUTING_LAYER = M7
+# the band's middle is crowded, and tree wires of 90 um there came out over 60 ps once routed at an aim of 45
+CTS_MAX_SLEW = 40
+CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
+CTS_CLUSTER_SIZE = 64
+CTS_CLUSTER_DIAMETER = 80
+CTS_BUF_DISTANCE = 150
+CTS_NDR = root_only
+SRAM_MASTER = fakeram_*
+SRAM_CLOCK_PIN = clk
+SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+CTS_SPINE_TCL = spine_top.tcl
+CTS_SPINE_HASH := $(firstword $(shell sha256sum $(FLOW_DIR)/$(CTS_SPINE_TCL)))
+SPINE_ROOT_BUF = BUFx24_ASAP7_75t_SL
+SPINE_BUF = BUFx12f_ASAP7_75t_SL
+SPINE_TAP_BUF = BUFx12f_ASAP7_75t_SL
+SPINE_PAD_BUF = BUFx12f_ASAP7_75t_SL
+SPINE_LAYERS = M5-M7
+# a step of the spine on minimum-width M7 came out of routing at about 55 ps of slew at 91 um and 77 ps at 139 um
+SPINE_BUF_DISTANCE = 90
+CTS_VARS = CTS_WIRE_LAYER MIN_CLOCK_ROUTING_LAYER MAX_CLOCK_ROUTING_LAYER CTS_MAX_SLEW CTS_BUF_LIST CTS_ROOT_BUF \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_NDR SRAM_MASTER SRAM_CLOCK_PIN SRAM_CLOCK_BUFFER \
+  CTS_SPINE_TCL CTS_SPINE_HASH SPINE_ROOT_BUF SPINE_BUF SPINE_TAP_BUF SPINE_PAD_BUF SPINE_LAYERS SPINE_BUF_DISTANCE
+
+# global route
+GRT_LAYER_ADJUSTMENT = 0
+GRT_REPAIR_DESIGN = 0
+GRT_VARS = GRT_LAYER_ADJUSTMENT GRT_REPAIR_DESIGN
+
+# detailed route
+DROUTE_END_ITER = 64
+ROUTE_VARS = DROUTE_END_ITER
+
+# fill, extraction and stream
+FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+FINAL_VARS = FILL_CELLS RCX_RULES
+SLICE_GDS ?= build/lofa_slice/final/final.gds
+GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
+# the kit ships no layout for its SRAM models, which stay black boxes in the GDS
+GDS_ALLOW_EMPTY = fakeram_.*

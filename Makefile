@@ -28,3 +28,6 @@ bench-slice:
 
 ci:
 	scripts/ci.sh
+
+signoff:
+	scripts/signoff.sh

@@ -2,6 +2,12 @@ import argparse
 import re
 import sys
 
+# The abstract closes each metal layer that the block uses over the whole block. The block's floorplan keeps a band
+# along each pin edge free of its own wires on the layers next to the pins' layer, and on the pins' layer between the
+# pins (flow/floorplan_slice.tcl, pin bands); this opens the obstructions over that band again, so that the top's
+# router can reach a pin's outer part from outside or through a via from the layer above or below. The pins reach
+# past the band, where the block's own wires meet them.
+
 
 def subtract(rect, hole):
     x0, y0, x1, y1 = rect
@@ -21,29 +27,75 @@ def subtract(rect, hole):
     return pieces
 
 
+def band(edge, depth, width, height):
+    """The box of the band of one edge, depth um deep, over the edge's whole length."""
+    return {
+        "west": (0.0, 0.0, depth, height),
+        "east": (width - depth, 0.0, width, height),
+        "south": (0.0, 0.0, width, depth),
+        "north": (0.0, height - depth, width, height),
+    }[edge]
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Open the obstructions of a block's abstract over its pins.")
+    parser = argparse.ArgumentParser(description="Open the obstructions of a block's abstract over its pin bands.")
     parser.add_argument("lef")
-    parser.add_argument("--halo", type=float, default=0.05, help="clearance around each pin shape, um")
+    parser.add_argument("--band", type=float, required=True, help="depth of the band along each pin edge, um")
     args = parser.parse_args()
 
     text = open(args.lef).read()
-    pins = {}
+    size = re.search(r"^\s+SIZE (\S+) BY (\S+) ;", text, re.M)
+    if not size:
+        print(f"abstract_pins: no SIZE in {args.lef}", file=sys.stderr)
+        return 1
+    width, height = float(size.group(1)), float(size.group(2))
+    tolerance = 1e-6
+
+    # pins by edge and layer, with the shallowest pin's depth
+    depths = {}
     for block in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.M | re.S):
+        if re.search(r"USE (POWER|GROUND)", block.group(2)):
+            continue
         layer = None
         for line in block.group(2).splitlines():
             match = re.match(r"\s*LAYER (\S+) ;", line)
             if match:
                 layer = match.group(1)
             match = re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
-            if match and layer:
-                x0, y0, x1, y1 = map(float, match.groups())
-                halo = args.halo
-                pins.setdefault(layer, []).append((x0 - halo, y0 - halo, x1 + halo, y1 + halo))
+            if not (match and layer):
+                continue
+            x0, y0, x1, y1 = map(float, match.groups())
+            if x0 <= tolerance:
+                edge, depth = "west", x1
+            elif x1 >= width - tolerance:
+                edge, depth = "east", width - x0
+            elif y1 >= height - tolerance:
+                edge, depth = "north", height - y0
+            elif y0 <= tolerance:
+                edge, depth = "south", y1
+            else:
+                print(f"abstract_pins: pin {block.group(1)} is on no edge", file=sys.stderr)
+                return 1
+            key = (edge, layer)
+            depths[key] = min(depths.get(key, depth), depth)
+    if not depths:
+        print(f"abstract_pins: no signal pins in {args.lef}", file=sys.stderr)
+        return 1
+
+    # the holes: the band on the pins' layer and on the metal layers next to it; each pin reaches past the band
+    holes = {}
+    for (edge, layer), depth in sorted(depths.items()):
+        if depth <= args.band:
+            print(f"abstract_pins: {layer} pins on the {edge} edge reach only {depth} um, not past the band",
+                  file=sys.stderr)
+            return 1
+        number = int(re.fullmatch(r"M(\d+)", layer).group(1))
+        for opened in (layer, f"M{number - 1}", f"M{number + 1}"):
+            holes.setdefault(opened, []).append(band(edge, args.band, width, height))
 
     obs = re.search(r"^  OBS\n(.*?)^  END$", text, re.M | re.S)
-    if not obs or not pins:
-        print(f"abstract_pins: no obstruction or no pins in {args.lef}", file=sys.stderr)
+    if not obs:
+        print(f"abstract_pins: no obstruction in {args.lef}", file=sys.stderr)
         return 1
 
     lines = []
@@ -56,20 +108,22 @@ def main():
             lines.append(line)
             continue
         match = re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
-        if not match or layer not in pins:
+        if not match or layer not in holes:
             lines.append(line)
             continue
         pieces = [tuple(map(float, match.groups()))]
-        for hole in pins[layer]:
+        for hole in holes[layer]:
             pieces = [piece for rect in pieces for piece in subtract(rect, hole)]
-        opened += 1
+        if pieces != [tuple(map(float, match.groups()))]:
+            opened += 1
         for x0, y0, x1, y1 in pieces:
             lines.append(f"     RECT  {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;")
 
     text = text[:obs.start(1)] + "\n".join(lines) + "\n" + text[obs.end(1):]
     open(args.lef, "w").write(text)
-    count = sum(len(shapes) for shapes in pins.values())
-    print(f"abstract_pins: {count} pin shapes opened in {opened} obstructions of {args.lef}")
+    for (edge, layer), depth in sorted(depths.items()):
+        print(f"abstract_pins: {edge} edge, {layer} pins {depth:.3f} um deep")
+    print(f"abstract_pins: {opened} obstructions opened over the pin bands of {args.lef}")
     return 0
 
 

@@ -54,10 +54,10 @@ proc build_outline {cell_area} {
   set width [expr {$offset + sqrt($offset * $offset + 2 * ($cell_area / $target + $memory_area))}]
   set width [expr {ceil($width / $x_step) * $x_step}]
   set height [expr {round(($width / 2 - $offset) / $y_step) * $y_step}]
-  # the grid draws no rail on the die's edge, so the core stops a row short of the north edge, where the last
-  # row's outer rail would lie
+  # the grid draws no rail on the die's edge, and the M5 straps stop short of the north pins (PIN_DEPTH) and their
+  # band, so the core stops two rows short of the north edge, where the straps still reach the last row's rails
   initialize_floorplan -site $::env(PLACE_SITE) -die_area "0 0 $width $height" \
-    -core_area "0 0 $width [expr {$height - $row_height}]"
+    -core_area "0 0 $width [expr {$height - 2 * $row_height}]"
   source $::env(MAKE_TRACKS)
 
   # four facing pairs along the south edge, the edge away from the band, one pair in each quarter of the
@@ -123,6 +123,17 @@ proc lane_bits {buses lane lanes} {
   return $bits
 }
 
+# each pin reaches PIN_DEPTH into the slice, past the pin band (below), so that the slice's own wires meet it
+# inside and the top's outside
+proc pin_size {layer_name edge} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set pin_width [expr {double([$layer getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {$edge in {west east}} {
+    return [list $::env(PIN_DEPTH) $pin_width]
+  }
+  return [list $pin_width $::env(PIN_DEPTH)]
+}
+
 proc place_row {names layer edge from to {gap {}}} {
   global width height
   set count [llength $names]
@@ -147,7 +158,7 @@ proc place_row {names layer edge from to {gap {}}} {
       north { set location "$position $height" }
       south { set location "$position 0" }
     }
-    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary -pin_size [pin_size $layer $edge]
     set position [expr {$position + $step}]
   }
 }
@@ -171,7 +182,8 @@ place_row $tx_names $::env(IO_PLACER_H) east 0.5 [expr {$height - 0.5}]
 # clk at the exact middle, the rest of the group around it
 set half [expr {[llength $middle_names] / 2}]
 place_row [lrange $middle_names 0 [expr {$half - 1}]] $::env(IO_PLACER_H) west $middle_from [expr {$height / 2 - 0.2}]
-place_pin -pin_name clk -layer $::env(IO_PLACER_H) -location "0 [expr {$height / 2}]" -force_to_die_boundary
+place_pin -pin_name clk -layer $::env(IO_PLACER_H) -location "0 [expr {$height / 2}]" -force_to_die_boundary \
+  -pin_size [pin_size $::env(IO_PLACER_H) west]
 place_row [lrange $middle_names $half end] $::env(IO_PLACER_H) west [expr {$height / 2 + 0.2}] $middle_to
 
 set band_names {}
@@ -192,6 +204,80 @@ foreach bterm [$block getBTerms] {
     error "port [$bterm getName] has no place on the slice's edge"
   }
 }
+
+# pin bands
+# along each edge with pins, a band of PIN_BAND um holds none of the slice's own wires on the metal layers next to
+# the pins' layer, nor on the pins' layer between the pins (clear of each pin by the wide-metal spacing that an
+# obstruction takes); the abstract leaves the band open (flow/abstract_pins.py), so that the top's router reaches
+# each pin's outer part from outside or from above without meeting a wire that the abstract cannot show, while the
+# slice's own wires meet the pin's inner part
+set band [expr {round($::env(PIN_BAND) * $dbu)}]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set die_x1 [$die xMax]
+set die_y1 [$die yMax]
+set edge_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] == 0} {
+        set edge west
+      } elseif {[$box xMax] == $die_x1} {
+        set edge east
+      } elseif {[$box yMax] == $die_y1} {
+        set edge north
+      } elseif {[$box yMin] == 0} {
+        set edge south
+      } else {
+        error "floorplan: pin [$bterm getName] is on no edge"
+      }
+      set along [expr {$edge in {west east} ? [list [$box yMin] [$box yMax]] : [list [$box xMin] [$box xMax]]}]
+      dict lappend edge_pins "$edge [[$box getTechLayer] getName]" $along
+    }
+  }
+}
+
+# a box across the band of an edge, from a to b along it
+proc band_box {edge a b} {
+  global band die_x1 die_y1
+  switch $edge {
+    west { return [list 0 $a $band $b] }
+    east { return [list [expr {$die_x1 - $band}] $a $die_x1 $b] }
+    north { return [list $a [expr {$die_y1 - $band}] $b $die_y1] }
+    south { return [list $a 0 $b $band] }
+  }
+}
+
+set obstructions 0
+dict for {key spans} $edge_pins {
+  lassign $key edge layer_name
+  set layer [$tech findLayer $layer_name]
+  set number [$layer getRoutingLevel]
+  set length [expr {$edge in {west east} ? $die_y1 : $die_x1}]
+  foreach level [list [expr {$number - 1}] [expr {$number + 1}]] {
+    set neighbour [$tech findRoutingLayer $level]
+    if {$neighbour eq "NULL"} continue
+    odb::dbObstruction_create $block $neighbour {*}[band_box $edge 0 $length]
+    incr obstructions
+  }
+  set spacing [expr {round($::env(PIN_BAND_CLEARANCE) * $dbu)}]
+  set from 0
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span a b
+    if {$a - $spacing > $from} {
+      odb::dbObstruction_create $block $layer {*}[band_box $edge $from [expr {$a - $spacing}]]
+      incr obstructions
+    }
+    set from [expr {$b + $spacing}]
+  }
+  if {$from < $length} {
+    odb::dbObstruction_create $block $layer {*}[band_box $edge $from $length]
+    incr obstructions
+  }
+  puts "pin band: $edge edge, [llength $spans] pins on $layer_name, $::env(PIN_BAND) um"
+}
+puts "pin band obstructions: $obstructions"
 
 write_db $out/floorplan.odb
 write_def $out/floorplan.def

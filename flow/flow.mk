@@ -260,7 +260,7 @@ $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/inputs.sha
 	    || { tail -n 30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	@ls $(VIEW_FILES) > /dev/null
-	@python3 $(FLOW_DIR)/abstract_pins.py $(VIEWS_DIR)/$(DESIGN_NAME).lef
+	@python3 $(FLOW_DIR)/abstract_pins.py --band $(PIN_BAND) $(VIEWS_DIR)/$(DESIGN_NAME).lef
 	@touch $@
 
 # picture of the placed layout, and a map of its routing congestion

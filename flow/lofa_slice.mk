@@ -8,8 +8,13 @@ MACRO_PAIR_CHANNEL = 20
 TAP_DISTANCE = 25
 IO_PLACER_H = M4
 IO_PLACER_V = M5
+# the band along each pin edge that holds only the pins' own wires, which the abstract leaves open
+PIN_BAND = 0.2
+# pins reach past the band; between pins the band keeps the 72 nm that wide metal takes on M4 and M5
+PIN_DEPTH = 0.4
+PIN_BAND_CLEARANCE = 0.072
 FLOORPLAN_TCL = floorplan_slice.tcl
-FLOORPLAN_VARS = CORE_UTILIZATION MACRO_ROWS_HALO MACRO_PAIR_CHANNEL TAP_DISTANCE IO_PLACER_H IO_PLACER_V \
+FLOORPLAN_VARS = PIN_BAND PIN_DEPTH PIN_BAND_CLEARANCE CORE_UTILIZATION MACRO_ROWS_HALO MACRO_PAIR_CHANNEL TAP_DISTANCE IO_PLACER_H IO_PLACER_V \
   BAND_HEIGHT BLOCK_MARGIN BLOCK_CHANNEL BLOCK_STRIP
 
 # power grid

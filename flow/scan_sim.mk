@@ -4,9 +4,9 @@ SCAN_SIM_THREADS ?= 3
 SCAN_SIM_SEED ?= 1
 SCAN_SIM_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
-# netlists under test, a DEF or Verilog each: the stitched placement until the final layout exists
-lofa_slice_SIM_NETLIST ?= $(BUILD)/lofa_slice/placed/placed.def
-lofa_iwf_SIM_NETLIST ?= $(BUILD)/lofa_iwf/placed/placed.def
+# netlists under test, a DEF or Verilog each: each level's final layout
+lofa_slice_SIM_NETLIST ?= $(BUILD)/lofa_slice/final/final.v
+lofa_iwf_SIM_NETLIST ?= $(BUILD)/lofa_iwf/final/final.v
 lofa_slice_SIM_SYNCHRONIZERS ?= $(BUILD)/lofa_slice/synth/synchronizers.txt
 lofa_iwf_SIM_SYNCHRONIZERS ?= $(BUILD)/lofa_iwf/synth/synchronizers.txt
 

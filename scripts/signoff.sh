@@ -40,9 +40,8 @@ done
 
 # own checks on the final layouts
 for level in "${built[@]}"; do
-  netlist=build/$level/final/final.v
-  run $level.scan-shift make scan-shift-$level ${level}_SIM_NETLIST=$netlist || failed+=($level.scan-shift)
-  run $level.four-state make four-state-$level ${level}_SIM_NETLIST=$netlist || failed+=($level.four-state)
+  run $level.scan-shift make scan-shift-$level || failed+=($level.scan-shift)
+  run $level.four-state make four-state-$level || failed+=($level.four-state)
 done
 run flat-timing make flat-timing || failed+=(flat-timing)
 run clock-tree make clock-tree || failed+=(clock-tree)

@@ -24,18 +24,23 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# receive lanes
+# lane ports
+# the top's lane ports keep 330 ps (receive) and 370 ps (transmit) outside; between them and the slice lie the
+# top's port buffers and strip, and the top's longer clock tree, whose derates cost more than the slice's own
+# (routed top: 25 ps into a slice and 57 ps out of one in the strip, registers on the slices' branches within
+# 30 ps of the top's mean), so the slice's lane ports keep that share outside as well
+set crossing_in 50
+set crossing_out 80
 set rx_inputs [get_ports {rx_valid* rx_sop* rx_eop* rx_empty* rx_data*}]
-set_input_delay {*}$outside -max 330 $rx_inputs
+set_input_delay {*}$outside -max [expr {330 + $crossing_in}] $rx_inputs
 set_input_delay {*}$outside -min 0 $rx_inputs
-set_output_delay {*}$outside -max 330 [get_ports rx_ready*]
+set_output_delay {*}$outside -max [expr {330 + $crossing_out}] [get_ports rx_ready*]
 set_output_delay {*}$outside -min 0 [get_ports rx_ready*]
 
-# transmit lanes
 set tx_outputs [get_ports {tx_valid* tx_sop* tx_eop* tx_empty* tx_data*}]
-set_output_delay {*}$outside -max 370 $tx_outputs
+set_output_delay {*}$outside -max [expr {370 + $crossing_out}] $tx_outputs
 set_output_delay {*}$outside -min 0 $tx_outputs
-set_input_delay {*}$outside -max 370 [get_ports tx_ready*]
+set_input_delay {*}$outside -max [expr {370 + $crossing_in}] [get_ports tx_ready*]
 set_input_delay {*}$outside -min 0 [get_ports tx_ready*]
 
 # search, configuration and map ports toward the top

@@ -13,6 +13,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after placement"
 
+# the one clock crossing and the two asynchronous resets (specification, Clocks and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reference.toggle"]
+reason = "the aging tick, a level that the reference domain toggles once a tick, sampled by a two-flop synchronizer in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_tree.u_sync.u_sync.stage1"]
+reason = "the core reset enters a two-flop synchronizer at the top, whose copies reset every unit and the slices"
+
+[[crossing]]
+scheme = "reset"
+from = ["ref_rst_n"]
+to = ["u_reference.u_ref_reset.u_sync.stage1"]
+reason = "the reference reset enters a two-flop synchronizer on ref_clk beside its pin"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lofa_iwf_func.sdc"]

@@ -29,7 +29,7 @@ EQUIV_WALL_S ?= 3600
 lofa_slice_CLOCKS = clk
 lofa_iwf_CLOCKS = clk ref_clk
 lofa_slice_FINAL_NETLIST ?= $(BUILD)/lofa_slice/final/final.def
-lofa_iwf_FINAL_NETLIST ?= $(BUILD)/lofa_iwf/placed/placed.def
+lofa_iwf_FINAL_NETLIST ?= $(BUILD)/lofa_iwf/final/final.def
 
 define level_rules
 $(BUILD)/$(1)/synth/synth.v: $$($(1)_RTL) constraints/$(1)_func.sdc constraints/$(1)_ports.sdc tools/synth.tcl $$($(1)_BOX_LIBS)

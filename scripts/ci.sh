@@ -1,7 +1,7 @@
 #!/bin/bash
 # landing checks: testbench, coverage and mutants at both levels beside the full-size flow, then the placed
 # levels' early sign-off and floorplan checks, the routed levels' violations and slack, and equivalence of each
-# level's last layout; every step runs, and any failure fails the whole
+# level's routed layout; every step runs, and any failure fails the whole
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -37,14 +37,16 @@ run lofa_slice.synth make synth-lofa_slice || flow_ok=0
 [ $flow_ok = 1 ] && { run lofa_slice.final make lofa_slice-final NUM_CORES=8 || flow_ok=0; }
 [ $flow_ok = 1 ] && { run lofa_slice.views make lofa_slice-views NUM_CORES=8 || flow_ok=0; }
 [ $flow_ok = 1 ] && { run lofa_iwf.synth make synth-lofa_iwf || flow_ok=0; }
-[ $flow_ok = 1 ] && { run lofa_iwf.placed make lofa_iwf-placed NUM_CORES=8 || flow_ok=0; }
+[ $flow_ok = 1 ] && { run lofa_iwf.final make lofa_iwf-final NUM_CORES=8 || flow_ok=0; }
 [ $flow_ok = 1 ] || failed+=(flow)
 
 # placed levels
 if [ $flow_ok = 1 ]; then
   # the floorplan check goes first, alone, since it walks the flow's stamps; the rest read finished files
   run check-floorplan make check-floorplan || failed+=(check-floorplan)
-  run lofa_slice.flow-result make lofa_slice-flow-result || failed+=(lofa_slice.flow-result)
+  for level in lofa_slice lofa_iwf; do
+    run $level.flow-result make $level-flow-result || failed+=($level.flow-result)
+  done
   checks=(lofa_slice.early lofa_iwf.early equiv-lofa_slice equiv-lofa_iwf)
   pids=()
   for level in lofa_slice lofa_iwf; do

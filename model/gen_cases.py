@@ -47,6 +47,8 @@ OP_ENG_START = 0x16
 OP_ENG_STOP = 0x17
 OP_ENG_COUNTERS = 0x18
 OP_ENG_DIGEST = 0x19
+OP_SOURCE = 0x1A
+OP_REPEAT = 0x1B
 
 RESET_CORE = 1
 RESET_REF = 2
@@ -156,6 +158,14 @@ class Script:
         data_bytes = config_frame(opcode, target, index, sequence, data, **frame_args)
         return Frame(data_bytes, 0, frame_args.get("tail_seed", 0x5A))
 
+    def repeat(self, lane, frame, count):
+        """Offer count copies of a frame that the model drops, and wait until all are taken."""
+        for _ in range(count):
+            result = self.model.receive(lane, frame.data)
+            assert result.kind == "drop" and not result.actions
+        self.emit(word(OP_REPEAT, count), "%d copies" % count)
+        self.descriptor(OP_IN, lane, frame, pad=0xE7)
+
     def poll(self, frame, expected, mask, not_equal=False, timeout=20000, interval=16):
         """Repeat a configuration read until its reply equals (or differs from) the expectation."""
         self.emit(word(OP_POLL, (int(not_equal) << 48) | (interval << 32) | timeout), "poll")
@@ -184,11 +194,15 @@ class Phase:
         self.items = []
         self.events = []
 
-    def frame(self, lane, frame, at=0):
+    def frame(self, lane, frame, at=0, other_source=None):
+        """With other_source, the VXLAN output may carry that IPv4 source instead, with its checksum."""
         result = self.model.receive(lane, frame.data)
         self.items.append(("in", lane, frame, at))
         if result.kind == "forward":
             base = PBB_HEADER if frame.base == VXLAN_HEADER else VXLAN_HEADER
+            if other_source is not None:
+                assert base == VXLAN_HEADER
+                self.items.append(("source", other_source))
             self.items.append(("out", lane, Frame(result.output, base, frame.seed)))
         elif result.kind == "config":
             self.items.append(("reply", result.reply, result.reply_mask))
@@ -237,6 +251,8 @@ class Phase:
                 self.script.descriptor(OP_IN, lane, frame, flags=int(config), at=at, pad=0xE7)
             elif item[0] == "out":
                 self.script.descriptor(OP_OUT, item[1], item[2])
+            elif item[0] == "source":
+                emit(word(OP_SOURCE, item[1]), "or source address %08x" % item[1])
             else:
                 self.script.reply(item[1], item[2])
         emit(word(OP_END_PHASE, quiet))
@@ -820,6 +836,23 @@ def busy_bank(script, site, frames, phase_args=None):
     phase.end()
 
 
+def bad_version(script, site, frames, copies=8192):
+    """VXLAN frames whose byte 14 is 0xC5, off 0x45 only in its top bit, on every lane, then copies
+    on lane 0 that take its drop_ipv4 count past 8,192."""
+    ep = site.endpoints
+    phase = script.phase()
+    for lane in range(LANES):
+        service = site.services[lane % 4]
+        phase.frame(lane, frames.vxlan(service.vni, 0x00005EF00000 + lane, 0x01005EF00000 + lane, 120 + lane,
+                                       ep["vtep_a"].address, version=0xC5))
+        phase.frame(lane, frames.vxlan(service.vni, 0x00005EF00010 + lane, 0x01005EF00010 + lane, 120 + lane,
+                                       ep["vtep_a"].address))
+    phase.end()
+    script.repeat(0, frames.vxlan(site.services[0].vni, 0x00005EF00020, 0x01005EF00020, 64, ep["vtep_a"].address,
+                                  version=0xC5), copies)
+    read_counters(script, counters=(0, 1, 5))
+
+
 def run_frames(out, name="frames", tx_ready_pct=100, rx_gap_pct=0, engine=False):
     script = Script(name)
     site = directed_site()
@@ -834,6 +867,9 @@ def run_frames(out, name="frames", tx_ready_pct=100, rx_gap_pct=0, engine=False)
     script.note("one bank for every lane")
     busy_bank(script, site, frames, phase_args=modes)
     read_counters(script, counters=(0, 1), top=True, phase_args=modes)
+    if name == "frames":
+        script.note("IPv4 version byte 0xC5")
+        bad_version(script, site, frames)
     if engine:
         script.note("workload under back-pressure")
         wsite = workload_site()
@@ -847,6 +883,24 @@ def run_frames(out, name="frames", tx_ready_pct=100, rx_gap_pct=0, engine=False)
         engine_counters(script)
     script.finish()
     return script.write(out)
+
+
+def register_race(script, site, frames, shifts=16):
+    """A vtep_ip write on lane 0 right behind a PBB frame, which 0 to shifts - 1 dropped beats
+    ahead of it move against the map schedule's command slots.
+
+    The frame may be built on either side of the write, and its header checksum must agree with
+    the address it carries."""
+    service = site.services[0]
+    phase = script.phase(races=True)
+    for shift in range(shifts):
+        address = 0x0A990100 + shift
+        if shift:
+            phase.frame(0, frames.raw(put(0x00BB00000001, 6) + put(0x00BB00000002, 6) + put(0x86DD, 2), 64 * shift))
+        phase.frame(0, frames.pbb(service.isid, 0x00005EE00000 + shift, 0x01005EE00000 + shift, 64,
+                                  site.endpoints["bmac_d"].address), other_source=address)
+        phase.write(TARGET_SLICE_REG, 0, address)
+    phase.end()
 
 
 def run_config(out):
@@ -977,6 +1031,8 @@ def run_config(out):
         phase.read(TARGET_TOP_REG, index)
     phase.end()
     assert model.top_reg[2] == 1
+    script.note("vtep_ip written while PBB frames are in flight")
+    register_race(script, site, frames)
     script.finish()
     return script.write(out)
 

@@ -36,6 +36,8 @@ module lofa_iwf_tb;
   localparam logic [7:0] OP_ENG_STOP = 8'h17;
   localparam logic [7:0] OP_ENG_COUNTERS = 8'h18;
   localparam logic [7:0] OP_ENG_DIGEST = 8'h19;
+  localparam logic [7:0] OP_SOURCE = 8'h1A;
+  localparam logic [7:0] OP_REPEAT = 8'h1B;
 
   // design ports
   logic clk = 1'b0;
@@ -120,7 +122,11 @@ module lofa_iwf_tb;
   bit d_reply [POOL];
   bit d_at_least [POOL];
   bit d_busy [POOL];
+  bit d_either [POOL];
+  logic [31:0] d_other_source [POOL];
   int pool_next;
+  bit other_pending;
+  logic [31:0] other_source;
 
   // per-lane queues of descriptors
   int in_queue [LANES][DEPTH];
@@ -333,6 +339,7 @@ module lofa_iwf_tb;
         d_busy[d] = 1'b1;
         d_reply[d] = 1'b0;
         d_at_least[d] = 1'b0;
+        d_either[d] = 1'b0;
         d_at[d] = 0;
         d_mask0[d] = '1;
         return d;
@@ -463,6 +470,16 @@ module lofa_iwf_tb;
     for (int i = 0; i < 64; i++)
       beat[511 - 8 * i -: 8] = bytes[i];
     return beat;
+  endfunction
+
+  // the same IPv4 header with another source address and its checksum
+  function automatic logic [511:0] with_source(logic [511:0] beat, logic [31:0] source);
+    logic [7:0] bytes [64];
+    for (int i = 0; i < 64; i++)
+      bytes[i] = beat_byte(beat, i);
+    put_bytes(bytes, 26, {32'd0, source}, 4);
+    put_bytes(bytes, 24, {48'd0, header_checksum(bytes)}, 2);
+    return pack(bytes);
   endfunction
 
   task automatic engine_frame(int lane);
@@ -803,6 +820,9 @@ module lofa_iwf_tb;
             d = watch_frame[l];
             last = beats_of(d) - 1;
             expected = beat_of(d, watch_beat[l]);
+            // a frame in flight across a vtep_ip write may carry the new address
+            if (d_either[d] && watch_beat[l] == 0 && beat[303:272] == d_other_source[d])
+              expected = with_source(expected, d_other_source[d]);
             mask = byte_mask(int'(d_len[d]) - 64 * watch_beat[l]);
             if (d_reply[d])
               mask = mask & d_mask0[d];
@@ -956,7 +976,15 @@ module lofa_iwf_tb;
         end
         OP_OUT: begin
           read_descriptor(d, lane, flags, start);
+          d_either[d] = other_pending;
+          d_other_source[d] = other_source;
+          other_pending = 1'b0;
           push_out(lane, d);
+        end
+        OP_SOURCE: begin
+          other_source = script[pc][31:0];
+          other_pending = 1'b1;
+          pc++;
         end
         OP_REPLY: begin
           read_reply(d);
@@ -967,6 +995,37 @@ module lofa_iwf_tb;
     end
     wait_idle(timeout, $sformatf("phase at script word %0d", phase_pc));
     repeat (quiet) @(negedge clk);
+  endtask
+
+  // copies of a frame that the model drops, offered back to back
+  task automatic run_repeat();
+    int count;
+    int sent;
+    int model_frame;
+    int lane;
+    int flags;
+    count = int'(script[pc][31:0]);
+    pc++;
+    read_descriptor(model_frame, lane, flags, 0);
+    set_modes(100, 0);
+    sent = 0;
+    while (sent < count) begin
+      while (sent < count && in_tail[lane] - in_head[lane] < 4) begin
+        int d;
+        d = allocate();
+        d_len[d] = d_len[model_frame];
+        d_base[d] = d_base[model_frame];
+        d_seed[d] = d_seed[model_frame];
+        d_beat0[d] = d_beat0[model_frame];
+        d_source[d] = d_source[model_frame];
+        push_in(lane, d);
+        sent++;
+      end
+      @(negedge clk);
+    end
+    d_busy[model_frame] = 1'b0;
+    wait_idle(2000, "repeated frames");
+    repeat (48) @(negedge clk);
   endtask
 
   // sends a copy of a configuration command and returns its reply
@@ -1387,6 +1446,8 @@ module lofa_iwf_tb;
     poll_active = 1'b0;
     poll_got = 1'b0;
     poll_beat = '0;
+    other_pending = 1'b0;
+    other_source = '0;
     eng_services = 0;
     static_count = 0;
     source_count[0] = 0;
@@ -1420,6 +1481,8 @@ module lofa_iwf_tb;
       d_source[i] = 0;
       d_beat0[i] = '0;
       d_mask0[i] = '1;
+      d_either[i] = 1'b0;
+      d_other_source[i] = '0;
     end
     for (int i = 0; i < 1024; i++) begin
       ep_valid[i] = 1'b0;
@@ -1488,6 +1551,7 @@ module lofa_iwf_tb;
           @(negedge clk);
         end
         OP_TOTAL: run_total();
+        OP_REPEAT: run_repeat();
         OP_WAIT_READY: run_wait_ready();
         OP_POLL: run_poll();
         OP_LANES: begin

@@ -1,9 +1,11 @@
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# layout steps run in the router, which takes OpenROAD's command line and Tcl
+# layout steps run in the router, which takes OpenROAD's command line and Tcl; its own settings and steps for a
+# level's stage stand in tools/hooks/LEVEL/STAGE.tcl
 OPENROAD_EXE = laypnr
-export OPENROAD_EXE
+FLOW_HOOKS_ROOT = tools/hooks
+export OPENROAD_EXE FLOW_HOOKS_ROOT
 
 # synthesis
 SYNTH_TOOL = gatesyn

@@ -1,13 +1,13 @@
 FLOW_DIR ?= flow
 FLOW_LEVELS ?= lofa_slice lofa_iwf
-FLOW_STAGES := floorplan scan power place stitch placed cts cts_repair global_route route final
+FLOW_STAGES := floorplan scan power place stitch placed cts cts_repair global_route route route_repair final
 OPENROAD_EXE ?= openroad
 PICTURE_EXE ?= openroad
 NUM_CORES ?= 8
 
 ifndef DESIGN_NAME
 
-level_goals := $(FLOW_STAGES) gds views flow-result picture congestion early check-floorplan clean
+level_goals := $(FLOW_STAGES) gds views flow-result picture routed-picture congestion early check-floorplan clean
 level_targets := $(foreach level,$(FLOW_LEVELS),$(addprefix $(level)-,$(level_goals)))
 
 .PHONY: placed pictures congestion early check-floorplan check-floorplan-bad flow-result-bad $(level_targets)
@@ -37,7 +37,8 @@ check-floorplan-bad:
 # the routed result check must refuse a layout with a router violation, negative setup slack and no hold line
 flow-result-bad:
 	@mkdir -p build
-	@python3 scripts/flow_result.py --level lofa_slice --build tests/cases/flow_result_bad > build/flow_result_bad.txt; \
+	@python3 scripts/flow_result.py --level lofa_slice --drc tests/cases/flow_result_bad/route/drc.rpt \
+	  --log tests/cases/flow_result_bad/final/final.log > build/flow_result_bad.txt; \
 	  status=$$?; cat build/flow_result_bad.txt; \
 	  if [ $$status -ne 1 ]; then echo "flow_result.py ended with $$status on the bad case, not 1"; exit 1; fi
 	@for item in router_drc setup hold; do \
@@ -60,7 +61,8 @@ SYNTH_NETLIST ?= build/$(DESIGN_NAME)/synth/synth.v
 SDC_FILE ?= constraints/$(DESIGN_NAME)_func.sdc
 SCAN_SWAP_TCL ?= $(FLOW_DIR)/scan_swap.tcl
 SCAN_STITCH_TCL ?= $(FLOW_DIR)/scan_stitch.tcl
-FLOW_HOOKS ?=
+# a level's own settings for the tools, if the tools' make include names a folder of them
+FLOW_HOOKS ?= $(if $(FLOW_HOOKS_ROOT),$(FLOW_HOOKS_ROOT)/$(DESIGN_NAME))
 hook = $(if $(FLOW_HOOKS),$(wildcard $(FLOW_HOOKS)/$(1).tcl))
 CORNERS ?= slow fast
 VIEW_CORNERS ?= slow typical fast
@@ -95,7 +97,7 @@ define run_stage
 	@echo "$(DESIGN_NAME): $(1) done in $$(cat $(BUILD_DIR)/$(1)/time.txt)"
 endef
 
-.PHONY: FORCE $(FLOW_STAGES) gds views flow-result picture congestion early check-floorplan clean
+.PHONY: FORCE $(FLOW_STAGES) gds views flow-result picture routed-picture congestion early check-floorplan clean
 FORCE:
 
 floorplan: $(BUILD_DIR)/floorplan/floorplan.odb
@@ -108,12 +110,13 @@ cts: $(BUILD_DIR)/cts/cts.odb
 cts_repair: $(BUILD_DIR)/cts_repair/cts_repair.odb
 global_route: $(BUILD_DIR)/global_route/global_route.odb
 route: $(BUILD_DIR)/route/route.odb
+route_repair: $(BUILD_DIR)/route_repair/route_repair.odb
 final: $(BUILD_DIR)/final/final.odb
 
 # the top's floorplan needs the slice's views
 ifneq ($(DESIGN_NAME),lofa_slice)
 # the top's own settings stay out of the slice's make, which would take them from the environment
-TOP_ONLY_VARS = PLACE_REGIONS_TCL PLACE_REGIONS_HASH CTS_SPINE_TCL CTS_SPINE_HASH SPINE_ROOT_BUF SPINE_BUF SPINE_TAP_BUF \
+TOP_ONLY_VARS = FLOW_HOOKS ROUTE_REPAIR PLACE_REGIONS_TCL PLACE_REGIONS_HASH CTS_SPINE_TCL CTS_SPINE_HASH SPINE_ROOT_BUF SPINE_BUF SPINE_TAP_BUF \
   SPINE_PAD_BUF SPINE_LAYERS SPINE_BUF_DISTANCE SLICE_GDS LONG_NET_LAYERS ENDPOINT_PAIR_CHANNEL
 
 build/lofa_slice/views/views.done: FORCE
@@ -206,13 +209,26 @@ $(BUILD_DIR)/route/inputs.sha: FORCE | $(BUILD_DIR)/global_route/global_route.od
 $(BUILD_DIR)/route/route.odb: $(BUILD_DIR)/route/inputs.sha
 	$(call run_stage,route,$(FLOW_DIR)/route_detail.tcl,$(BUILD_DIR)/global_route/global_route.odb)
 
+# repair on extracted wires, for a level that sets ROUTE_REPAIR = 1
+ROUTE_REPAIR ?= 0
+ROUTED_STAGE = $(if $(filter 1,$(ROUTE_REPAIR)),route_repair,route)
+ROUTED_DB = $(BUILD_DIR)/$(ROUTED_STAGE)/$(ROUTED_STAGE).odb
+
+$(BUILD_DIR)/route_repair/inputs.sha: FORCE | $(BUILD_DIR)/route/route.odb
+	$(call stamp,$(BUILD_DIR)/route/route.odb $(COMMON_INPUTS) $(FLOW_DIR)/route_repair.tcl $(CTS_SCRIPTS) \
+	  $(call hook,route_repair),\
+	  $(COMMON_SETTINGS) $(foreach name,$(PLACE_VARS) $(CTS_VARS) $(REPAIR_VARS) $(FINAL_VARS),$(name)=$($(name))))
+
+$(BUILD_DIR)/route_repair/route_repair.odb: $(BUILD_DIR)/route_repair/inputs.sha
+	$(call run_stage,route_repair,$(FLOW_DIR)/route_repair.tcl,$(BUILD_DIR)/route/route.odb)
+
 # fill, final database and extraction
-$(BUILD_DIR)/final/inputs.sha: FORCE | $(BUILD_DIR)/route/route.odb
-	$(call stamp,$(BUILD_DIR)/route/route.odb $(COMMON_INPUTS) $(FLOW_DIR)/final.tcl $(CTS_SCRIPTS) $(call hook,final),\
+$(BUILD_DIR)/final/inputs.sha: FORCE | $(ROUTED_DB)
+	$(call stamp,$(ROUTED_DB) $(COMMON_INPUTS) $(FLOW_DIR)/final.tcl $(CTS_SCRIPTS) $(call hook,final),\
 	  $(COMMON_SETTINGS) $(foreach name,$(PLACE_VARS) $(CTS_VARS) $(FINAL_VARS),$(name)=$($(name))))
 
 $(BUILD_DIR)/final/final.odb: $(BUILD_DIR)/final/inputs.sha
-	$(call run_stage,final,$(FLOW_DIR)/final.tcl,$(BUILD_DIR)/route/route.odb)
+	$(call run_stage,final,$(FLOW_DIR)/final.tcl,$(ROUTED_DB))
 
 $(BUILD_DIR)/final/final.def $(BUILD_DIR)/final/final.spef: $(BUILD_DIR)/final/final.odb
 
@@ -236,7 +252,8 @@ $(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/gds_inputs.sha
 
 # router violations and extracted slack of the routed level, against the open items
 flow-result: $(BUILD_DIR)/final/final.odb
-	python3 scripts/flow_result.py --level $(DESIGN_NAME) --build $(BUILD_DIR)
+	python3 scripts/flow_result.py --level $(DESIGN_NAME) --drc $(BUILD_DIR)/$(ROUTED_STAGE)/drc.rpt \
+	  --log $(BUILD_DIR)/final/final.log
 
 # abstract views of the routed block
 # one session a corner, from constraints without port drivers, so that no view takes the clock port's
@@ -277,6 +294,17 @@ $(PICTURE_FILE): $(BUILD_DIR)/placed/placed.def scripts/picture.tcl scripts/shri
 	  $(PICTURE_EXE) -no_init -no_splash -exit scripts/picture.tcl > $(BUILD_DIR)/placed/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/placed/picture.log; exit 1; }
 	python3 scripts/shrink_png.py $(BUILD_DIR)/placed/placed_full.png $@ --factor $(PICTURE_SHRINK)
+
+# picture of the routed layout
+ROUTED_PICTURE_FILE ?= runs/$(DESIGN_NAME)_routed.png
+
+routed-picture: $(ROUTED_PICTURE_FILE)
+
+$(ROUTED_PICTURE_FILE): $(BUILD_DIR)/final/final.def scripts/picture.tcl scripts/shrink_png.py
+	$(PICTURE_ENV) DEF_FILE=$(BUILD_DIR)/final/final.def IMAGE_FILE=$(BUILD_DIR)/final/final_full.png \
+	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(PICTURE_EXE) -no_init -no_splash -exit scripts/picture.tcl \
+	  > $(BUILD_DIR)/final/picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/final/picture.log; exit 1; }
+	python3 scripts/shrink_png.py $(BUILD_DIR)/final/final_full.png $@ --factor $(PICTURE_SHRINK)
 
 congestion: $(BUILD_DIR)/placed/congestion.csv scripts/congestion.py
 	python3 scripts/congestion.py $< --blocks $<.blocks --png $(BUILD_DIR)/placed/congestion.png

@@ -39,6 +39,12 @@ if {[info exists ::env(FREE_SCAN_ENABLE)] && [llength [get_ports -quiet scan_en]
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
 }
+# test_mode is static, and a net held by case analysis gets no repair (1.4 ns of slew at the top's slice pins), so
+# the layout steps free it too and time nothing from it
+if {[info exists ::env(FREE_SCAN_ENABLE)] && [llength [get_ports -quiet test_mode]]} {
+  unset_case_analysis [get_ports test_mode]
+  set_false_path -from [get_ports test_mode]
+}
 
 source $::env(SET_RC_TCL)
 # the platform gives M8 and M9 no resistance, which stops drop analysis on the top's mesh

@@ -72,12 +72,15 @@ CTS_VARS = CTS_WIRE_LAYER MIN_CLOCK_ROUTING_LAYER MAX_CLOCK_ROUTING_LAYER CTS_MA
   CTS_SPINE_TCL CTS_SPINE_HASH SPINE_ROOT_BUF SPINE_BUF SPINE_TAP_BUF SPINE_PAD_BUF SPINE_LAYERS SPINE_BUF_DISTANCE
 
 # global route
+# the design repair here runs without the router's crosstalk buffering (tools/hooks/lofa_iwf), which had buffered
+# every net into or over a slice
 GRT_LAYER_ADJUSTMENT = 0
-GRT_REPAIR_DESIGN = 0
+GRT_REPAIR_DESIGN = 1
 GRT_VARS = GRT_LAYER_ADJUSTMENT GRT_REPAIR_DESIGN
 
-# detailed route
+# detailed route, then repair on extracted wires (tools/hooks/lofa_iwf/route_repair.tcl)
 DROUTE_END_ITER = 64
+ROUTE_REPAIR = 1
 ROUTE_VARS = DROUTE_END_ITER
 
 # fill, extraction and stream

@@ -25,13 +25,13 @@ def slacks(log):
 def main():
     parser = argparse.ArgumentParser(description="Hold a routed level's router violations and slack to zero.")
     parser.add_argument("--level", required=True)
-    parser.add_argument("--build", required=True, help="the level's build folder")
+    parser.add_argument("--drc", required=True, help="the router's report of the last routing stage")
+    parser.add_argument("--log", required=True, help="the final stage's log, with the extracted slack")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    build = Path(args.build)
-    drc = build / "route" / "drc.rpt"
-    log = build / "final" / "final.log"
+    drc = Path(args.drc)
+    log = Path(args.log)
     for path in (drc, log, Path(args.pending)):
         if not path.is_file():
             print(f"FAIL input {path} is missing")

@@ -394,6 +394,14 @@ and 6.058 ns inside. In operation the chains hold still and ``scan_out`` is not
 sampled, so the block's scan ports keep only a token 5% outside rather than a
 timing exception. The slice's own scan ports keep 40% outside in both modes.
 
+The slice's lane ports keep more outside than the block's: 380 ps on
+``rx_*`` inputs and 420 ps on ``tx_ready`` (50 ps more), 410 ps on
+``rx_ready`` and 450 ps on ``tx_*`` outputs (80 ps more). The difference is
+the top's share of a lane port: its port buffers and the strip between the
+port and the slice's pin, and the derates on the top's longer clock tree,
+which cost more than the slice's own. With the block's budgets on the slice,
+the routed top missed its lane outputs by up to 64 ps (``runs/slice-route.rst``).
+
 Resets
 ------
 

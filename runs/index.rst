@@ -4,7 +4,10 @@ Runs
 One row per run that decided something. Timing is at the slow corner with 5%
 derates and 22 ps of setup uncertainty, ideal clocks at placement. Hold is the
 fast corner's worst slack. Overflow is global-route overflow after the
-placement step's estimate. Area is standard-cell area reported by the placer.
+placement step's estimate, or after the last global route for a routed run.
+Area is standard-cell area reported by the placer; at the top it counts the
+slices and SRAMs too. Cells are the components of the routed database before
+fill.
 
 =========================  =========  ===============  =========  ========  ===========  ========  ==========  ===========================
 Run                        Stage      WNS / TNS (ps)   Hold (ps)  Overflow  DRC          Area um2  Cells       Record
@@ -15,4 +18,11 @@ slice, 32-word FIFO        placed     -4.6 / -4.6      10.8       0         not 
 top, first netlist         placed     -439 / -102,608  12.5       0         not routed   n/a       85,205      top-placement.rst
 slice, 48-word FIFO        placed     -4.3 / -4.3      10.0       0         not routed   23,933    87,980      slice-placement.rst
 top, banks registered      placed     -262 / -27,120   11.1       1,883     not routed   n/a       101,141     top-placement.rst
+slice, pin bands           final      +15.4 / 0        9.0        5         0            25,204    see record  slice-route.rst
+top, first route           route      not extracted    n/a        10        16,137       n/a       see record  top-route.rst
+top, slice pin bands       final      -64.6 / -10,659  5.7        71        0            n/a       see record  top-route.rst
+slice, lane budgets        final      +17.5 / 0        8.1        1         0            24,841    101,732     slice-route.rst
+top, slice lane budgets    final      -31.9 / -5,530   5.5        1         0            185,135   142,981     top-route.rst
+top, trial, 110 ps / 60%   final      -37.5 / -5,718   5.1        1         0            185,187   see record  top-route.rst
+top, repair on wires       final      -11.6 / -560     9.7        1         0            185,384   147,570     top-route.rst
 =========================  =========  ===============  =========  ========  ===========  ========  ==========  ===========================

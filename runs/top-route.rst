@@ -1,0 +1,119 @@
+Top back end
+============
+
+``make lofa_iwf-final lofa_iwf-gds`` after ``make synth-lofa_iwf``, on the
+slice's routed views, from the top's floorplan: placement with regions for the
+band's units, the clock spine and the band's tree, repair behind the tree,
+global and detailed routing on M1 to M7, repair on extracted wires, fill,
+extraction and GDS with the slice's layout. Timing is at the slow corner with 5% derates and 22 ps of
+setup uncertainty; hold at the fast corner.
+
+Clock spine
+-----------
+
+The clock enters at the southwest corner. The band gets its tree from the tree
+builder, whose string of repeaters from the port is taken out; a spine of
+buffers then runs up the west strip on M5 to M7 (BUFx24 root, a BUFx12f every
+90 um), with a tap for each slice's ``clk`` pin and one for the band's tree.
+Each branch is padded with buffers until its registers (for a slice, its pin
+plus the clock tree path in the slice's view) arrive with the latest branch.
+
+==================================  ============================================
+Figure (run 4)                      Value
+==================================  ============================================
+spine                               49 cells; pads: slice 0 16, slice 1 12,
+                                    band 4, slice 2 3, slice 3 0
+branches at the tree step, slow     515.7 to 526.9 ps (registers)
+branches at the tree step, fast     356.3 to 363.6 ps (registers)
+band registers, final, slow         494.6 to 549.5 ps, skew 54.9 ps
+band registers, final, fast         335.4 to 375.3 ps, skew 39.9 ps
+hold buffers                        56 placed, 3,493 after the tree, 6,113 at
+                                    global route, 4 a round on extracted wires
+==================================  ============================================
+
+Runs
+----
+
+======  ===========================================  =========  ================  ========
+Run     Change                                       Router     Setup WNS / TNS   Hold
+======  ===========================================  =========  ================  ========
+1       first route, holes around each slice pin     16,137     not extracted     n/a
+2       slice pin bands (runs/slice-route.rst)       0          -64.6 / -10.7 ns  +5.7 ps
+3       slice lane budgets, 50 and 80 ps more        0          -31.9 / -5.5 ns   +5.5 ps
+        outside
+4       test_mode repaired, design repair at         0          -11.6 / -0.56 ns  +9.7 ps
+        global route, repair on extracted wires
+======  ===========================================  =========  ================  ========
+
+Run 1 stopped at extraction (639 faults of the layout): nearly every router
+violation lay against a slice, at its pins. Runs 2, 3 and 4 are at commits
+2937c94, e5fa641 and 95db55c, the slice at 4 threads and the top at 6 in runs
+3 and 4.
+
+In run 2 the worst endpoints were the lane outputs of the slices at the
+``tx_*`` ports (-64.6 ps on slice 0, -56 on slice 1, -43 on slice 2, -30 on
+slice 3; 600 endpoints) and the receive inputs (to -23 ps). A lane port
+crosses only the strip, through two buffers (25 ps into a slice, 57 ps out of
+one), but the slice held the top's own budgets, and the top's reference
+register sits on a tree of about 520 ps, whose 5% derates cost more than the
+slice's. The slice now keeps the top's share outside (specification, Port
+budgets).
+
+In run 3 the worst endpoints are:
+
+==========================================  ==========  =========  ==========
+From, to                                    Endpoints   Worst      TNS
+==========================================  ==========  =========  ==========
+band lane responses to slice 3              16          -31.9 ps   -0.16 ns
+slice 0 lane outputs at ``tx_*``            213         -26.4 ps   -3.93 ns
+band map write to slice 3                   1           -23.7 ps   -0.02 ns
+slice 1 lane outputs at ``tx_*``            71          -22.4 ps   -0.97 ns
+inside the band, lane to lane               2           -22.1 ps   -0.02 ns
+band lane responses to slice 2              4           -20.9 ps   -0.03 ns
+slice 2 and 3 lane outputs                  52          -15.4 ps   -0.37 ns
+==========================================  ==========  =========  ==========
+
+Slices 0 and 3 stand behind slices 1 and 2 from the band, so their search,
+configuration and map nets cross a slice on M7, where no buffer can stand; the
+repair's buffers for those nets were seen in the west strip, 80 um off the
+straight line (global route of run 1). The lane outputs of slice 0 are worst
+because its branch of the spine carries the most padding.
+
+Global route of run 3: -86.7 ps WNS, -5.3 ns TNS, 1 track of overflow;
+detailed routing gained 55 ps. Cell area 185,135 um2, 76% of the rows.
+
+A trial from run 3 gave the slice 110 ps more outside on its lane outputs
+(30 more) and 60% of the period outside on its inputs from the band (55%
+before). The slice routed clean at +0.3 ps, with +7.8 ps on its lane outputs,
+but the top came out at -37.5 ps and -5.7 ns: the lane outputs of slice 0 at
+-24.1 ps, the responses into slice 3 at -35.2 ps and a MAC bank input at
+-37.5 ps. The slice's side no longer limits these paths, so the trial was not
+kept. What remains is on the top's side: the output port buffers are nearly
+all BUFx2 (2,098 of 2,124 in run 3), the spine's padding on the branches of slices
+0 and 1 earns no credit for common path, and the nets of slices 0 and 3 cross
+a slice unbuffered.
+
+Run 4
+-----
+
+The whole sign-off of run 3 failed slew on 1,013 pins. The worst were the
+slices' ``test_mode`` pins at 1.4 ns: the flow's constraints hold
+``test_mode`` at 0, and a net held by case analysis gets no repair. The layout
+steps now free it, as they free ``scan_en``. Most of the rest lay on nets that
+the router took far round the crowded middle of the band (250 to 290 um of
+wire between cells 60 um apart), and the top had no design repair after global
+routing, where the router's crosstalk buffering had added 42,078 buffers. That
+buffering is now off at the top (``tools/hooks/lofa_iwf``), and the repair at
+global route found 1,151 slew misses and added 3,225 buffers, with 1 track of
+overflow. A stage after detailed routing repairs on extracted wires in rounds,
+routing and extracting again and undoing a round that loses: from -16.6 ps and
+-330 ps TNS after routing it kept -8.3 ps and -13 ps (its own extraction), and
+took hold from +2.4 ps to +10.2 ps.
+
+The final extraction reads -11.6 ps and -0.56 ns, on 86 endpoints, all lane
+outputs of the slices at the ``tx_*`` ports: 78 of slice 0 (worst -11.6 ps),
+3 of slice 3, 3 of slice 1 and 1 of slice 2. The repair's rounds on the
+remaining slew misses (751 pins) were undone, since most of their buffers did
+not route, so 942 pins stay over 110 ps in the final report, on nets detoured
+round the middle of the band. Relieving that crowding is the next step.
+

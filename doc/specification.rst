@@ -592,11 +592,15 @@ Run                     Content
 ``+test=one_endpoint``  256-byte frames to one remote endpoint, with its own figure
 ``+test=frames``        every frame kind, both translations, misses, floods of
                         group C-DAs, every drop reason (a PBB frame over 1,600
-                        bytes included), every lane searching one bank pair
+                        bytes and an IPv4 version byte of 0xC5 included), every
+                        lane searching one bank pair, 8,192 IPv4 drops on lane 0
+                        read back from its counters
 ``+test=backpressure``  as ``frames``, then traffic under random ``tx_ready`` and
                         receive gaps
 ``+test=config``        writes and reads of every table through lane 0, refused
-                        commands, frame shapes
+                        commands, frame shapes, ``vtep_ip`` written right behind
+                        PBB frames at 16 offsets (either address, with its own
+                        checksum)
 ``+test=learning``      learning, station moves, static entries, endpoint
                         replacement, learning disabled, a full row, aging,
                         refreshes, refreshes racing expiry and configuration

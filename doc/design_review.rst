@@ -229,3 +229,14 @@ trace of the mixed workload found the case below.
        63,332 synthesized cells, and the FIFO's write-data nets drive 48
        loads, which raises the B0 exposure of finding 9.
      - ``+test=workload``
+   * - 19
+     - The plan puts every scan port on the south edge. The chains of slices
+       2 and 3 then cross the whole block from the south edge, and with the
+       token 5% outside in ``func`` the ``scan_out`` ports of slice 3's chains
+       missed by 142 to 193 ps at placement (top placement record).
+     - moderate
+     - The scan ports of chains 16 to 31 are on the north edge, beside slices
+       2 and 3. The chip's test wiring reaches both edges.
+     - floorplan check (``make check-floorplan``), sign-off timing of both
+       modes
+

@@ -35,8 +35,12 @@ since the block uses M1 to M7 for signals and M8 and M9 for power.
      - each lane beside its slice
    * - south
      - ``clk`` and ``rst_n`` at the west end, ``ref_clk``, ``ref_rst_n``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+       ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` of chains 0
+       to 15 and 32 to 35
      - ``clk`` where the chip's spine ends
+   * - north
+     - ``scan_in`` and ``scan_out`` of chains 16 to 31
+     - the chains of slices 2 and 3
 
 Lane ``n`` is served by slice ``n``, counted from the south: lanes 0 and 1 sit
 below the table band and lanes 2 and 3 above it.

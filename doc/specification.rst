@@ -476,7 +476,9 @@ and stacked south to north as slice 0, slice 1, the table band, slice 2 and
 slice 3. Slices 2 and 3 are mirrored about the x axis, so that every slice's
 search and configuration ports face the band. Receive lanes enter on the west
 edge and transmit lanes leave on the east edge. The reference clock, the
-reset and the scan ports are on the south edge, with ``clk`` at its west end.
+reset and the scan ports are on the south edge, with ``clk`` at its west end,
+except the scan ports of the chains through slices 2 and 3 (chains 16 to 31),
+which are on the north edge beside those slices.
 
 ==========================  =========  ============================================
 Element                     Size       Reason

@@ -33,6 +33,7 @@ TARGETS = {
         "memory_orients": {"N", "FN"},
         "block_orients": {"N", "FS"},
         "sides": [
+            (r"^scan_(in|out)\[(1[6-9]|2\d|3[01])\]$", "north"),
             (r"^(clk|rst_n|ref_clk|ref_rst_n|scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\])$", "south"),
             (r"^rx_", "west"),
             (r"^tx_", "east"),

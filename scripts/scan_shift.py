@@ -6,7 +6,7 @@ from collections import defaultdict
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:=#]|\S")
 PASS_CELLS = re.compile(r"^(BUF|HB)")
-INVERTERS = re.compile(r"^INV")
+INVERTERS = re.compile(r"^(INV|CKINVDC)")
 LATCHES = re.compile(r"^(DHL|DLL)")
 FLOPS = re.compile(r"^(DFF|SDF)")
 SCAN_FLOPS = re.compile(r"^SDF")

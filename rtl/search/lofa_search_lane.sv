@@ -114,6 +114,13 @@ module lofa_search_lane
   logic [KEY_BITS-1:0]                   in_key;
   logic [1:0][2:0]                       in_bank;
   logic                                  present_new;
+  logic [1:0]                            offer_ways;
+  logic [ENTRIES-1:0]                    offer_entry;
+  logic [1:0][2:0]                       offer_bank;
+  logic                                  held_valid;
+  logic [1:0]                            held_ways;
+  logic [ENTRIES-1:0]                    held_entry;
+  logic [1:0][2:0]                       held_bank;
 
   // presentation, grant, flight and compare stages
   logic [ENTRIES-1:0]                    turn;
@@ -130,6 +137,8 @@ module lofa_search_lane
   logic [KEY_BITS-1:0]                   operand_key;
   logic [1:0][10:0]                      operand_index;
   logic [1:0]                            refused;
+  logic [1:0]                            retry_ways;
+  logic                                  retry_now;
   logic [1:0]                            flight_valid;
   logic [ENTRIES-1:0]                    flight_entry;
   logic [1:0][2:0]                       flight_bank;
@@ -310,24 +319,49 @@ module lofa_search_lane
     end
   end
 
-  assign present_new = in_valid & !in_group & !(|waiting_search);
+  assign present_new = in_valid & !in_group & !(|waiting_search) & !held_valid;
 
+  // an offer held back by a retry goes first, and no entry is picked meanwhile
+  always_comb begin
+    if (held_valid) begin
+      offer_ways = held_ways;
+      offer_entry = held_entry;
+      offer_bank = held_bank;
+    end else if (|waiting_search) begin
+      offer_ways = pick_ways;
+      offer_entry = pick;
+      offer_bank = pick_bank;
+    end else begin
+      offer_ways = {2{present_new}};
+      offer_entry = in_entry & {ENTRIES{present_new}};
+      offer_bank = in_bank;
+    end
+  end
+
+  // A half that a bank refused is offered again in the next cycle, and the offer it displaces waits a
+  // cycle in the held registers. Going round through the pending bits cost three cycles a refusal, which
+  // let a DA search at a busy bank hold the lane's frame slots until its receive port stalled.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       present_ways <= '0;
       present_entry <= '0;
+      held_valid <= 1'b0;
       turn <= '1;
     end else begin
-      present_ways <= (|waiting_search) ? pick_ways : {2{present_new}};
-      present_entry <= (|waiting_search) ? pick : in_entry & {ENTRIES{present_new}};
-      if (|waiting_search)
+      present_ways <= retry_now ? retry_ways : offer_ways;
+      present_entry <= retry_now ? granted_entry : offer_entry;
+      held_valid <= retry_now & (|offer_ways);
+      if ((|waiting_search) & !held_valid)
         for (int e = 0; e < ENTRIES; e++)
           turn[e] <= |(pick & ((ENTRIES'(1) << e) - 1'b1));
     end
   end
 
   always_ff @(posedge clk) begin
-    present_bank <= (|waiting_search) ? pick_bank : in_bank;
+    present_bank <= retry_now ? granted_bank : offer_bank;
+    held_ways <= offer_ways;
+    held_entry <= offer_entry;
+    held_bank <= offer_bank;
   end
 
   // the bank index is decoded after its register, on the way to the arbiters
@@ -364,6 +398,8 @@ module lofa_search_lane
   end
 
   assign refused = granted_ways & ~bank_granted;
+  assign retry_ways = refused & {2{|(granted_entry & searching)}};
+  assign retry_now = |retry_ways;
 
   // flight stage: the banks read
   always_ff @(posedge clk) begin
@@ -748,13 +784,9 @@ module lofa_search_lane
         end
 
         // presentation and grant
-        if ((|waiting_search) & pick[e]) begin
+        if ((|waiting_search) & !held_valid & pick[e]) begin
           pending_next = '0;
           out_next = out_next | pending[e];
-        end
-        if (granted_entry[e]) begin
-          out_next = out_next & ~refused;
-          pending_next = pending_next | ({2{searching[e]}} & refused);
         end
 
         // result
@@ -780,6 +812,11 @@ module lofa_search_lane
 
         if (!searching_next)
           pending_next = '0;
+
+        // a refused half of an entry that still searches stays out, since it is offered again at once; the
+        // grant comes late, so it reaches only the out bits of an entry that has finished
+        if (granted_entry[e] & !searching[e])
+          out_next = out_next & ~refused;
 
         pending[e] <= pending_next;
         out[e] <= out_next;

@@ -200,7 +200,8 @@ Later work
 ----------
 
 The design was reviewed again once its RTL ran in the testbench. A cycle
-trace of the mixed workload found the case below.
+trace of the mixed workload found case 18; the layouts and later bench runs
+found the others.
 
 .. list-table::
    :header-rows: 1
@@ -239,4 +240,29 @@ trace of the mixed workload found the case below.
        2 and 3. The chip's test wiring reaches both edges.
      - floorplan check (``make check-floorplan``), sign-off timing of both
        modes
-
+   * - 20
+     - A search half that a MAC bank refused went back to its entry's
+       pending bits and was offered again three cycles later. On the
+       256-byte VXLAN workload a DA search refused five times at a busy
+       bank held one of the lane's 8 frame slots for 29 to 30 cycles, the
+       slots filled and the receive port stalled: 998 beats per kcycle
+       against the requirements' one beat per lane per cycle.
+     - serious
+     - A refused half is offered again in the next cycle, and the offer that
+       it displaces waits a cycle in hold registers. The workload measures
+       1000 (specification, Top units).
+     - ``+test=workload256``, sign-off goal ``bench_lane_beats_per_kcycle``
+   * - 21
+     - The plan's band puts all traffic between the lanes and the MAC banks
+       of the other half through the 35 um strip between the two SRAM rows
+       (M6 alone crosses the SRAMs). At global route with a layer adjustment
+       of 0.15, 4,661 nets had to cross the strip between the endpoint pair
+       and MAC pair 4/12, where the router counts 4,046 tracks; with no
+       adjustment it routes, but the detailed router takes nets round the
+       crowded middle, and some 500 pins break the 110 ps slew limit.
+     - serious
+     - Open. Moving the lanes' request queues to the band's edge channels
+       was tried and made it worse (top route record). A taller strip
+       (a taller band with shorter slices, or the die) or a split of each
+       lane's compare path by half of the band is the next step.
+     - top route record; sign-off ``electrical``

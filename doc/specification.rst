@@ -143,8 +143,8 @@ A search reads the key's row in each way, so it needs one bank of each way.
 Each cycle a lane offers one of its waiting searches to the arbiters, taking
 its entries in rotation and ahead of a search that has just arrived, so a
 search that waits at a busy bank does not hold back the others. The two halves
-of a search are granted independently, and a refused half is offered again.
-The search answers as soon as one half hits, or when both have missed.
+of a search are granted independently, and a refused half is offered again in
+the next cycle; the offer that it displaces waits one cycle. The search answers as soon as one half hits, or when both have missed.
 Responses carry the request's tag and kind and may return out of order. A DA
 hit reads its endpoint by ID and uses it only if the row is valid and holds the
 entry's source kind and address. Otherwise the map's flood endpoint is read

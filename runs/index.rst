@@ -25,4 +25,7 @@ slice, lane budgets        final      +17.5 / 0        8.1        1         0   
 top, slice lane budgets    final      -31.9 / -5,530   5.5        1         0            185,135   142,981     top-route.rst
 top, trial, 110 ps / 60%   final      -37.5 / -5,718   5.1        1         0            185,187   see record  top-route.rst
 top, repair on wires       final      -11.6 / -560     9.7        1         0            185,384   147,570     top-route.rst
+top, queues at band edge   global     not read         n/a        0         not routed   n/a       n/a         top-route.rst
+top, layer adjust 0.15     global     not read         n/a        stopped   not routed   n/a       n/a         top-route.rst
+top, search retry          final      -9.1 / -673      9.2        1         0            185,445   147,198     top-route.rst
 =========================  =========  ===============  =========  ========  ===========  ========  ==========  ===========================

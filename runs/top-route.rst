@@ -43,6 +43,8 @@ Run     Change                                       Router     Setup WNS / TNS 
         outside
 4       test_mode repaired, design repair at         0          -11.6 / -0.56 ns  +9.7 ps
         global route, repair on extracted wires
+5       the search lane's retry of a refused half    0          -9.1 / -0.67 ns   +9.2 ps
+        (RTL, review finding 20)
 ======  ===========================================  =========  ================  ========
 
 Run 1 stopped at extraction (639 faults of the layout): nearly every router
@@ -117,3 +119,44 @@ remaining slew misses (751 pins) were undone, since most of their buffers did
 not route, so 942 pins stay over 110 ps in the final report, on nets detoured
 round the middle of the band. Relieving that crowding is the next step.
 
+Run 5 and the band's strip
+--------------------------
+
+Run 5 (commit 91b9874) takes the search lane's retry of a refused half (review
+finding 20), the top's only RTL change, through the same flow at 6 threads. Global route read
+-104.5 ps and -0.70 ns (run 4: -126.8 ps and -5.37 ns), the router left 0
+violations, and the repair on extracted wires kept two rounds. The final
+extraction reads -9.1 ps and -0.67 ns, again all on lane outputs at the
+``tx_*`` ports, hold +9.2 ps, and 480 pins over the 110 ps slew limit in the
+flow's report (run 4: 942). The repair's third round took those to 105 pins
+but cost setup (-64.1 ps, -2.0 ns) and was undone. Cell area 185,445 um2,
+147,198 cells before fill.
+
+The slew misses lie on nets between the band's middle column and its east
+half: in run 4 the worst 40 of 588 nets ran 160 to 290 um of wire for 23 to
+86 um between their pins, in and beside the strip between the two SRAM rows,
+at x 172 to 255 um. Cell area in that strip is 7,250 um2 (registers 3,440, of which
+4,026 flops are the four lanes' request queues; logic 1,920; repair 1,450;
+hold 430), about 80% of the strip's rows, against about 30% in the banks'
+pair channels. Two trials from run 4's netlist, at global route:
+
+=======================================  =============  ===========  ================
+Trial                                    Above 100% of  Wire (m)     Slew misses at
+                                         detailed                    80 ps, global
+                                         routing                     route
+=======================================  =============  ===========  ================
+run 4 as it stands                       7.9% of die    2.60         3,463
+lanes' request queues in the band's      11.9% of die   3.36         4,629
+edge channels
+global-route layer adjustment 0.15       overflow; the  n/a          n/a
+                                         router stops
+=======================================  =============  ===========  ================
+
+With the queues beside the slices' edge registers, each queue's eight words
+have to reach the lane's logic in the strip, and the wire grew by 29%. With a
+layer adjustment of 0.15, the global router counted 4,046 tracks across the
+strip between the endpoint pair and MAC pair 4/12 (x 215 to 233 um) for 4,661
+nets that must cross it. Neither was kept. The strip is too narrow for the
+traffic between the lanes and the far banks (review finding 21): a taller
+strip or a split of each lane's compare path by half of the band is the next
+step.

@@ -1,9 +1,9 @@
 name,figure,value
-lofa_slice,bench_lane_beats_256_per_kcycle,998
-lofa_slice,bench_lane_beats_backpressure_per_kcycle,449
-lofa_slice,bench_lane_beats_one_endpoint_per_kcycle,998
+lofa_slice,bench_lane_beats_256_per_kcycle,1000
+lofa_slice,bench_lane_beats_backpressure_per_kcycle,445
+lofa_slice,bench_lane_beats_one_endpoint_per_kcycle,1000
 lofa_slice,bench_lane_beats_per_kcycle,1000
-lofa_slice,bench_lane_beats_short_per_kcycle,900
+lofa_slice,bench_lane_beats_short_per_kcycle,909
 lofa_slice,cell_area_um2,19082.2
 lofa_slice,core_area_um2,34538.5
 lofa_slice,die_area_um2,34712.1

@@ -262,7 +262,11 @@ found the others.
        crowded middle, and some 500 pins break the 110 ps slew limit.
      - serious
      - Open. Moving the lanes' request queues to the band's edge channels
-       was tried and made it worse (top route record). A taller strip
-       (a taller band with shorter slices, or the die) or a split of each
-       lane's compare path by half of the band is the next step.
+       was tried and made it worse (top route record). The next step is a
+       taller strip: wider and shorter slices of the same area keep their
+       58% and the outline's 2:1, and give the band the height (slices of
+       345 by 100.5 um would leave a strip of about 110 um), or a split of
+       each lane's compare path by half of the band. A trial with a band
+       of 280 um (top route record) left no pin over the slew limit, with
+       the far slices' search responses 64.6 ps short.
      - top route record; sign-off ``electrical``

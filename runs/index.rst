@@ -28,4 +28,6 @@ top, repair on wires       final      -11.6 / -560     9.7        1         0   
 top, queues at band edge   global     not read         n/a        0         not routed   n/a       n/a         top-route.rst
 top, layer adjust 0.15     global     not read         n/a        stopped   not routed   n/a       n/a         top-route.rst
 top, search retry          final      -9.1 / -673      9.2        1         0            185,445   147,198     top-route.rst
+slice, band of 280 um      final      +15.6 / 0        9.3        31        0            24,969    see record  top-route.rst
+top, band of 280 um        final      -64.6 / -230     5.7        4         0            187,250   150,369     top-route.rst
 =========================  =========  ===============  =========  ========  ===========  ========  ==========  ===========================

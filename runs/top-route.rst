@@ -160,3 +160,33 @@ nets that must cross it. Neither was kept. The strip is too narrow for the
 traffic between the lanes and the far banks (review finding 21): a taller
 strip or a split of each lane's compare path by half of the band is the next
 step.
+
+A third trial from run 5's RTL gives the band 280 um in place of 200
+(``BAND_HEIGHT``, branch of commit 60f0099, not in the design): the slices
+become 345.6 by 101.5 um at the same 58% start, the die 374.1 by 748.2 um
+(still twice as tall as wide), and the strip between the SRAM rows 109 um in
+place of 35. Both levels at 8 threads:
+
+===================================  ==================  ==================
+Figure                               Run 5               Band of 280 um
+===================================  ==================  ==================
+slice, router violations, setup,     0, +17.5, +8.1 ps   0, +15.6, +9.3 ps
+hold (flow)
+top, global route above 100% of      7.8% of die         4.3% of die
+detailed routing
+top, slew misses at 80 ps, global    2,670               375
+route
+top, router violations               0                   0
+top, pins over the 110 ps slew       480                 0
+limit (flow, final)
+top, setup / hold (flow, final)      -9.1 ps / +9.2 ps   -64.6 ps / +5.7 ps
+top, cells before fill, SLVT share   147,198, 23.9%      150,369, 19.2%
+===================================  ==================  ==================
+
+The slew misses are gone with the strip's crowding. Setup misses on 9
+endpoints (-0.23 ns): 6 search responses to slices 0 and 3, from the lanes'
+response registers in the band across slices 1 and 2 through 25 buffers (to
+-64.6 ps), and 3 receive inputs (-2.0 to 0 ps). The trial changes both levels,
+which then need their whole sign-off runs again, so it is not in this record;
+it is the floorplan that review finding 21 points to, with the far slices'
+responses to mend.

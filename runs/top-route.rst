@@ -186,7 +186,10 @@ top, cells before fill, SLVT share   147,198, 23.9%      150,369, 19.2%
 The slew misses are gone with the strip's crowding. Setup misses on 9
 endpoints (-0.23 ns): 6 search responses to slices 0 and 3, from the lanes'
 response registers in the band across slices 1 and 2 through 25 buffers (to
--64.6 ps), and 3 receive inputs (-2.0 to 0 ps). The trial changes both levels,
+-64.6 ps), and 3 receive inputs (-2.0 to 0 ps). The worst runs from lane 0's
+response register at (229, 326) um west along the band, down the west strip
+and east along the channel to slice 0's pin at x 89 um: about 520 um of wire,
+a buffer every 35 um or less, and none over slice 1. The trial changes both levels,
 which then need their whole sign-off runs again, so it is not in this record;
 it is the floorplan that review finding 21 points to, with the far slices'
 responses to mend.

@@ -162,7 +162,7 @@ strip or a split of each lane's compare path by half of the band is the next
 step.
 
 A third trial from run 5's RTL gives the band 280 um in place of 200
-(``BAND_HEIGHT``, branch of commit 60f0099, not in the design): the slices
+(``BAND_HEIGHT = 280`` in ``flow/block.mk``; not in the design): the slices
 become 345.6 by 101.5 um at the same 58% start, the die 374.1 by 748.2 um
 (still twice as tall as wide), and the strip between the SRAM rows 109 um in
 place of 35. Both levels at 8 threads:

@@ -31,9 +31,15 @@ set outside [at_mean_arrival clk]
 # 30 ps of the top's mean), so the slice's lane ports keep that share outside as well
 set crossing_in 50
 set crossing_out 80
+# at the fast corner the slices' registers stand after the top's reference register (the padded spine branches
+# scale less from corner to corner than the band's loaded tree), and the top's only cell on a lane input is its
+# port buffer (about 18 ps); held to 0 here, the routed top read +8.6 ps of hold at a slice's lane input against
+# its 10 ps repair margin and buffered 4,459 lane inputs, which put about 42 ps on the long paths behind the same
+# pins at the slow corner; a lane input may come 15 ps early, so that the short paths inside take the delay
+set lane_input_lead 15
 set rx_inputs [get_ports {rx_valid* rx_sop* rx_eop* rx_empty* rx_data*}]
 set_input_delay {*}$outside -max [expr {330 + $crossing_in}] $rx_inputs
-set_input_delay {*}$outside -min 0 $rx_inputs
+set_input_delay {*}$outside -min [expr {-$lane_input_lead}] $rx_inputs
 set_output_delay {*}$outside -max [expr {330 + $crossing_out}] [get_ports rx_ready*]
 set_output_delay {*}$outside -min 0 [get_ports rx_ready*]
 
@@ -41,7 +47,7 @@ set tx_outputs [get_ports {tx_valid* tx_sop* tx_eop* tx_empty* tx_data*}]
 set_output_delay {*}$outside -max [expr {370 + $crossing_out}] $tx_outputs
 set_output_delay {*}$outside -min 0 $tx_outputs
 set_input_delay {*}$outside -max [expr {370 + $crossing_in}] [get_ports tx_ready*]
-set_input_delay {*}$outside -min 0 [get_ports tx_ready*]
+set_input_delay {*}$outside -min [expr {-$lane_input_lead}] [get_ports tx_ready*]
 
 # search, configuration and map ports toward the top
 # rst_n comes from a register of the top's reset tree, and the strap cfg_lane_en from a tie cell, so both

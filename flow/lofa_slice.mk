@@ -19,7 +19,9 @@ FLOORPLAN_VARS = PIN_BAND PIN_DEPTH PIN_BAND_CLEARANCE CORE_UTILIZATION MACRO_RO
 
 # power grid
 PDN_TCL = power_slice.tcl
-POWER_VARS =
+# how far past its outer M5 strap a row piece may hold cells (flow/power_slice.tcl)
+RAIL_END_REACH = 1.2
+POWER_VARS = RAIL_END_REACH
 
 # placement
 MIN_ROUTING_LAYER = M2

@@ -32,7 +32,7 @@ eco_top = $(filter lofa_iwf,$(DESIGN_NAME))
 ECO_HOLD_MARGIN = $(if $(eco_top),0,2)
 ECO_SETUP_MARGIN = 0
 # the flow's extraction and the sign-off's differ by a few ps of slew on long nets
-ECO_SLEW_MARGIN = $(if $(eco_top),3,5)
+ECO_SLEW_MARGIN = $(if $(eco_top),3,10)
 # hold buffers that the repair may add, as a share of the instances, below the 3% touch budget
 ECO_BUFFER_PERCENT = 2
 ECO_ROUNDS = $(if $(eco_top),5,3)

@@ -4,6 +4,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
 
 # fill
+# placement keep-outs (the slice's rail ends) have served their purpose once the cells stand; fill closes every
+# row, so that each n-well piece reaches a tap
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -37,7 +37,9 @@ PLACE_VARS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_REGIONS_TCL
 # overflowed the band's middle; B0's rule comes by ECO
 SLEW_MARGIN = 0
 CAP_MARGIN = 0
-SETUP_SLACK_MARGIN = 0
+# setup is repaired to 8 ps in hand: the sign-off's extraction read 6 ps less than the flow's on the lane inputs,
+# and B0's hold and slew repair takes setup from the same paths
+SETUP_SLACK_MARGIN = 8
 HOLD_SLACK_MARGIN = 10
 REPAIR_VARS = SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 

@@ -152,6 +152,45 @@ foreach inst $shared {
   }
 }
 
+# a cell whose output reaches no group (the search responses on their way to a slice's pins, through the far
+# slices' repeaters) joins the group of the registers that drive it, where that is one; left free, such cells
+# stood anywhere between the band and the slice (an inverter of a response to slice 0 in the channel under
+# slice 1, 500 ps of wire from its register); fixed cells (those repeaters) stay out
+set free {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $members $inst] || [$master isBlock] || [$master isSequential]
+      || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+  lappend free $inst
+}
+set joined 0
+foreach inst $free {
+  set nets [inputs $inst]
+  set sources {}
+  set visited {}
+  while {[llength $nets] && [dict size $sources] < 2} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $visited $net]} continue
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[dict exists $members $driver]} {
+        dict set sources [dict get $members $driver] 1
+      } elseif {![$master isBlock] && ![$master isSequential]} {
+        lappend nets {*}[inputs $driver]
+      }
+    }
+  }
+  if {[dict size $sources] == 1} {
+    dict set members $inst [lindex [dict keys $sources] 0]
+    incr joined
+  }
+}
+puts "regions: [llength $free] cells outside every group's cones, $joined of them join their drivers' group"
+
 # regions
 proc make_region {name boxes} {
   global block halo

@@ -35,7 +35,7 @@ ECO_SETUP_MARGIN = 0
 ECO_SLEW_MARGIN = $(if $(eco_top),3,10)
 # hold buffers that the repair may add, as a share of the instances, below the 3% touch budget
 ECO_BUFFER_PERCENT = 2
-ECO_ROUNDS = $(if $(eco_top),5,3)
+ECO_ROUNDS = $(if $(eco_top),8,3)
 # the slice keeps every A0 cell in place, so its frozen table holds the whole placement; the top's band is too
 # full for resized cells to fit where they stand, so it legalizes them and holds its SRAMs and slices in place
 ECO_KEEP_PLACES = $(if $(eco_top),0,1)

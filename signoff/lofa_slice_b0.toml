@@ -64,19 +64,19 @@ output_pct = [0.0, 55.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# B0's touch budget is 3% of A0's 103,715 instances before fill, over added, resized and moved cells together
+# B0's touch budget is 3% of A0's 102,637 instances before fill, over added, resized and moved cells together
 # (make eco-touched); each alone stays within it here
 [[goal]]
 figure = "cells_added"
-max = 3111
+max = 3079
 
 [[goal]]
 figure = "cells_resized"
-max = 3111
+max = 3079
 
 [[goal]]
 figure = "cells_moved"
-max = 3111
+max = 3079
 
 [[goal]]
 figure = "cells_removed"

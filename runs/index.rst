@@ -35,4 +35,8 @@ top, band of 230 um        final      -22.2 / -1,262   1.2        2         0   
 top, far-slice repeaters   final      -5.7 / -31       0.2        6         0            185,534   see record  top-route.rst
 top, run 6, tree aim 30    final      +0.6 / 0         4.3        14        0            186,190   146,350     top-route.rst
 top, run 6, clean build    final      -5.8 / -71       8.6        14        0            186,569   150,535     top-route.rst
+slice, rail-end keep-outs  final      +10.9 / 0        8.2        6         0            24,854    102,637     closure.rst
+top, lane inputs 15 early  final      -1.8 / -1.8      10.5       not kept  0            not kept  not kept    closure.rst
+top, setup margin 8        final      -23.8 / -53      11.6       not kept  0            186,825   150,476     closure.rst
+top, response cells        final      +16.5 / 0        12.2       2         0            186,105   145,122     closure.rst
 =========================  =========  ===============  =========  ========  ===========  ========  ==========  ===========================

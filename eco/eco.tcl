@@ -92,7 +92,12 @@ proc eco_round {} {
         }
       }
       if {!$fits} {
+        # the swap keeps the cell's origin, which for a flipped cell is not its lower left corner, so its place is
+        # set again
         $inst swapMaster [[ord::get_db] findMaster [dict get $before $name]]
+        lassign [dict get $places $name] x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
         incr reverted
       }
     }

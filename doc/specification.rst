@@ -410,6 +410,22 @@ port and the slice's pin, and the derates on the top's longer clock tree,
 which cost more than the slice's own. With the block's budgets on the slice,
 the routed top missed its lane outputs by up to 64 ps (``runs/slice-route.rst``).
 
+The hold side of a slice's lane inputs (``rx_*`` and ``tx_ready``) follows
+from the clock arrivals that the top measures at each copy. The top's
+reference register stands in the band, and each slice's clock comes from its
+own tap on the spine through a string of lightly loaded pad buffers, which
+scale less from the slow corner to the fast one than the band's loaded tree
+(about 12.5 against 24 ps a stage slow, 9.4 against 14.5 fast). Balanced at the
+tree step over both corners, the slices' registers still stand after the
+band's reference register at the fast corner, by about the top's port buffer
+(17.6 ps fast, the only cell on a lane input at the top): the routed top read
++8.6 ps of hold at a slice's lane input with the slice's inputs held to 0,
+under its 10 ps repair margin, and buffered 4,459 of them, which put about
+42 ps on the long paths behind the same pins at the slow corner. A slice's
+lane input may therefore come 15 ps early (minimum input delay -15 ps): the
+short paths inside the slice take that delay, and the top's lane inputs need
+no hold buffer (``runs/closure.rst``).
+
 Resets
 ------
 

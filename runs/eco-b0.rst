@@ -14,8 +14,8 @@ for the slice, its views; the top's ECO reads the slice's B0 views. The ECO
 extracts the layout, repairs slew and capacitance, then hold and setup under
 the B0 constraints (``constraints/LEVEL_MODE_b0.sdc``), legalizes only what
 it changed, routes the changed nets again and extracts, in up to three rounds
-at the slice and five at the top, stopping at the first round with nothing
-left. The slice keeps every A0 cell
+at the slice and eight at the top (five before the closure layouts), stopping
+at the first round with nothing left. The slice keeps every A0 cell
 in place: a resized cell that no longer fits where it stands keeps its old
 size. The top's band is too full for that, so there the cells that the repair
 resized are legalized with the new ones.
@@ -124,3 +124,45 @@ taking setup below the margin, and a hold buffer count that leaves room under
 7% are the next steps; none of the top's B0 figures has been through the
 sign-off command.
 
+
+The closure layouts
+-------------------
+
+The layouts of ``runs/closure.rst`` (the slice's rail ends and lane inputs,
+the top's 8 ps setup margin and the search responses' cells) give the ECO far
+less to do. Two changes to it came with them: the slice aims its slew repair
+10% under the limit (at 5% three rounds left 4 pins over 80 ps), and a cell
+whose new size does not fit is set back at its old place as well as its old
+size (the swap keeps a flipped cell's origin, so one inverter in an S row
+had moved by 0.162 um against the frozen placement). The top takes up to
+eight rounds. Figures from ``make lofa_slice-b0 lofa_iwf-b0`` at 4 threads
+and ``make eco-checks``:
+
+==============================================  ============  ============
+Figure                                          Slice         Top
+==============================================  ============  ============
+A0 instances before fill                        102,637       145,122
+exposure: pins over 80 ps                       18            316
+exposure: hold ends under 0 at 10 ps            0             0
+exposure: worst hold, setup WNS (ps)            +2.9, +9.4    +7.2, +16.5
+rounds                                          2             6
+pins over 80 ps after each round                5, 0          19, 8, 13, 7,
+                                                              1, 0
+setup WNS after each round (ps)                 +9.3, +9.3    +5.9, +4.1,
+                                                              +3.6, +3.5,
+                                                              +3.7, +3.8
+cells added, resized, moved                     70, 86, 0     283, 252, 2
+instances touched                               156, 0.15%    535, 0.37%
+hold buffer share, A0 and B0                    2.72%, 2.72%  5.90%, 5.90%
+final setup, hold (flow, final stage, ps)       +11.8, +3.2   +3.8, +4.1
+router violations                               0             0
+==============================================  ============  ============
+
+Both levels meet every B0 rule in the flow's extraction. At the top the slew
+repair of the first round takes most of the setup margin (+16.5 to +5.9 ps);
+a trial with the slew aimed 10% under the limit did worse (60, 25, 15, 13,
+28 and 5 pins over 80 ps after six rounds, setup down to -3.3 ps in the
+fifth). The rounds still route changed nets afresh, and some come back
+longer, so the count does not fall in every round; the loop keeps its last
+round, which here is clean. The sign-off figures of both levels' B0 are in
+``runs/signoff.rst``.

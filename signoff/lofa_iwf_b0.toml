@@ -2,6 +2,10 @@ include = "signoff/lofa_iwf.limits.toml"
 name = "lofa_iwf_b0"
 design = "design.json"
 
+# the single-threaded audits of the constraints take about 50 minutes a corner at this size on an idle machine,
+# and ran past the 60 minutes of a patience of 3 with other sign-off runs beside them
+patience = 5
+
 [files]
 synth = "build/lofa_iwf/synth/synth.v"
 def = "build/lofa_iwf_b0/final/final.def"

@@ -132,31 +132,31 @@ Clock        Pin (x, um)   ``func``    ``shift``    Notes
 The chip's spine ends at the ``clk`` pin and must be balanced to it. Inside the
 block a buffered spine runs up the west strip, with a tap at each slice's clock
 pin and a branch into the band, and each slice has its own tree from its pin.
-The insertion below is measured from the block's ``clk`` pin. It is the flow's
-extraction of the A0 final layout, and the sign-off figures are not yet
-recorded here.
+The insertion below is measured from the block's ``clk`` pin across the
+hierarchy (``make clock-tree``: both levels' netlists and parasitics from
+their A0 sign-off runs, one corner at a time, mode ``func``; ``shift`` reads
+the same).
 
 ==============================================  ===========================  ===========================
 Sinks                                           Slow                         Fast
 ==============================================  ===========================  ===========================
-top-level registers (19,861)                    523.7 to 566.1 ps,           364.0 to 391.2 ps,
-                                                mean 552.1 ps                mean 378.6 ps
-skew of the top-level registers                 42.4 ps                      27.2 ps
-band SRAM clock pins (20), from that mean       -1.5 to +11.0 ps             -0.3 to +6.2 ps
-slice clock pins (4)                            293.4 to 313.0 ps            204.8 to 209.3 ps
-slice registers (33,018 a slice), from the      253.1 to 289.0 ps,           167.2 to 196.0 ps,
-slice's own pin                                 mean 271.8 ps                mean 180.6 ps
-slice registers, from the block's pin           546.5 to 602.0 ps            372.0 to 405.3 ps
+every register and SRAM clock pin (151,985)     495.4 to 553.4 ps,           340.9 to 376.5 ps,
+                                                skew 58.0 ps                 skew 35.6 ps
+latest sink (the insertion)                     593.6 ps                     401.9 ps
+slice 0 registers (33,026 a slice)              524.3 to 553.4 ps            349.7 to 376.5 ps
+slice 1 registers                               520.6 to 549.8 ps            348.9 to 375.7 ps
+slice 2 registers                               507.1 to 536.2 ps            346.6 to 373.4 ps
+slice 3 registers                               495.4 to 524.5 ps            340.9 to 367.8 ps
+a slice alone, from its own pin                 262.8 to 291.9 ps,           172.2 to 199.1 ps,
+                                                insertion 315.3 ps           insertion 213.6 ps
 ==============================================  ===========================  ===========================
 
-The last row adds the slice's own figures to the arrival at its pins, which is
-an estimate, since the two levels are timed apart. The flat insertion of the
-whole block is not yet measured. The specification's limit is 650 ps from the
-pin to any register or SRAM. In the same extraction the worst slew in the
-clock tree is 34.5 ps at the top level and 45.4 ps in the slice, against
-60 ps. The insertion of
-``ref_clk``, which clocks only the divider, its toggle and the reference reset
-synchronizer beside its pin, is not yet measured.
+The specification's limits are 650 ps of insertion from the pin to any
+register or SRAM, 120 ps of skew across the block and 60 ps in a slice (29.1 ps
+slow, 26.8 ps fast in each). The worst slew in the clock tree is 52.7 ps, at a
+buffer of a slice's tree, against 60 ps. ``ref_clk`` clocks only the divider,
+its toggle and the reference reset synchronizer beside its pin: insertion
+74.4 ps slow and 48.3 ps fast, skew 1.6 ps.
 
 Port timing
 -----------
@@ -273,12 +273,13 @@ drop from the bumps into the M9 straps and in the chip's own grid is therefore
 not in these figures and stays in the chip's share.
 
 Each figure assumes the current that its level draws in its sign-off run, its
-power over the typical corner's supply. The slice's B0 run drew 102.1 mW, with
-a static drop of 0.32% on VDD and 0.57% on VSS, over the slice's 0.5% share at
-one cluster of cells in the short rows east of its last SRAM pair (an open
-item). The top level drew 216.4 mW in its A0 run, with a drop of 0.79% on VDD
-and 0.91% on VSS against its 2.5% share (run record "Sign-off runs", on the
-top of the records).
+power over the typical corner's supply. The slice's A0 run drew 101.5 mW, with
+a static drop of 0.25% on VDD and 0.27% on VSS against its 0.5% share
+(run record "Sign-off runs"). The top level drew
+620.9 mW in its A0 run with each slice counted at its own run's 101.5 mW; its
+instances drop at most 0.87% on VDD and 0.97% on VSS, but the command's node
+for each slice reads 3.37% and 3.42%, over the top's 2.5%, which is open
+(run record "Sign-off runs").
 
 Routing blockages
 -----------------
@@ -296,23 +297,26 @@ Revision B0
 B0 is an ECO on each level's routed A0 database, the slice's first and then
 the top level's on the slice's B0 views. The outline, the pins, the clock tree
 and the SRAM placement are frozen. In the slice every A0 cell keeps its place,
-and at the top level the slices and SRAMs do, while 80 resized cells moved.
+and at the top level the slices and SRAMs do, while 2 resized cells moved.
 The slice's B0 abstract is the same as A0's, pin for pin. B0 adds buffers for
-hold and slew and resizes cells, within the specification's limit of 3% of
-each level's instances:
+slew and resizes cells, within the specification's limit of 3% of each level's
+instances (``make eco-checks``):
 
 =====================  ==============  ==============
 Figure                 Slice           Top level
 =====================  ==============  ==============
-cells added            33              469
-cells resized          43              1,205
-cells moved            0               80
-instances touched      76 (0.07%)      1,675 (1.14%)
+cells added            70              283
+cells resized          86              252
+cells moved            0               2
+instances touched      156 (0.15%)     535 (0.37%)
 =====================  ==============  ==============
 
-The slice's B0 meets its hold and transition rules with setup met. At the top
-level one lane input of slice 3 and 27 pins over 80 ps are open in the flow's
-extraction (run record "B0 by ECO").
+Both levels' B0 meet the hold and transition rules with setup met in the
+flow's extraction: the slice at +11.8 ps setup and +3.2 ps hold (10 ps
+uncertainty), the top level at +3.8 ps and +4.1 ps, with no data pin over
+80 ps (run record "B0 by ECO"). The slice's B0 passes its
+whole sign-off (setup +13.7 ps, hold +3.4 ps, worst data slew 75.6 ps); the
+top level's B0 has had no whole sign-off run.
 
 B0's constraints stand beside A0's (``constraints/lofa_iwf_func_b0.sdc``,
 ``constraints/lofa_iwf_shift_b0.sdc`` and the slice's pair). Each reads the A0

@@ -2,16 +2,203 @@ Sign-off runs
 =============
 
 Each configuration's whole sign-off, ``signoff run signoff/CONFIG.toml
---record``, in both modes at the slow, typical and fast corners, on the
-layouts with the 230 um band: the slice as built by the flow, the top of run
-6 of its back end (``runs/top-route.rst``), and B0 of each by ECO
-(``runs/eco-b0.rst``). The RTL is that of commit 91b9874. The slice's A0
-and B0 layouts are those that ``make`` rebuilds from commit fd5b2d9 at
-8 threads (a clean build gave the same DEF); the top's is not, as its section
-says. The figures of each recorded run are in ``runs/signoff.csv``.
+--record``, in both modes at the slow, typical and fast corners. The first
+section holds the runs on the closure layouts (``runs/closure.rst``), which
+``make`` rebuilds at 8 threads from commit 0f40b5f for A0 and, with the ECO at
+4 threads, from commit 0bbdc9a for B0; the runs themselves started at commits
+2645e48 (slice A0: the same slice; the top's regions script came after),
+5cd17f0 (slice B0: later only in pending rows of the top) and 1912ec1 (top
+A0: commit 0f40b5f with the top's setup rows taken off the pending list). The RTL is that of commit
+91b9874. The figures of each recorded run are in ``runs/signoff.csv``. The
+runs on the earlier layouts of the 230 um band and on the 200 um band follow.
+
+Closure layouts
+---------------
 
 Slice, A0
----------
+~~~~~~~~~
+
+SIGNOFF PASS. Setup slack is +13.2 ps (SS) and hold slack +7.0 ps (FF); the
+static drop is 0.251% on VDD and 0.270% on VSS against the slice's 0.5%
+(before the rail-end keep-outs: 0.318% and 0.569%), at 101.5 mW on the mixed
+workload (TT). The worst data slew is 84.3 ps against 110 ps and the clock
+pins' worst slew 29.5 ps; the die is 34,841 um2 against the goal of
+35,500 um2. Made at the default thread count, with the top's A0 run beside it
+for most of its time::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 50 s
+    PASS  placement    4 of 4 items passed, 67 s
+    PASS  structure    7 of 7 items passed, 76 s
+    PASS  design       14 of 14 items passed, 79 s
+    PASS  bench        13 of 13 items passed, 108 s
+    PASS  grid         7 of 7 items passed, 116 s
+    PASS  coverage     3 of 3 items passed, 206 s
+    PASS  crossings    4 of 4 items passed, 285 s
+    PASS  equiv        6 of 6 items passed, 342 s
+    PASS  macros       7 of 7 items passed, 407 s
+    PASS  mutants      2 of 2 items passed, 425 s
+    PASS  parasitics   3 of 3 items passed, 536 s
+    PASS  electrical   13 of 13 items passed, 542 s
+    PASS  corners      11 of 11 items passed, 549 s
+    PASS  slack        36 of 36 items passed, 560 s
+    PASS  lvs          7 of 7 items passed, 563 s
+    PASS  rtl          6 of 6 items passed, 814 s
+    PASS  drc          3 of 3 items passed, 899 s
+    PASS  gatesim      20 of 20 items passed, 1021 s
+    PASS  routing      6 of 6 items passed, 1286 s
+    PASS  power        3 of 3 items passed, 1613 s
+    PASS  ir           2 of 2 items passed, 1854 s
+    PASS  exceptions   3 of 3 items passed, 3042 s
+    PASS  clocks       10 of 10 items passed, 3046 s
+    PASS  constrained  19 of 19 items passed, 3046 s
+    PASS  sdc          22 of 22 items passed, 3048 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lofa_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slice, B0
+~~~~~~~~~
+
+SIGNOFF PASS. Setup slack is +13.7 ps and hold slack +3.4 ps with B0's 10 ps
+hold uncertainty; the worst data slew is 75.6 ps against B0's 80 ps, and the
+clock pins' 29.5 ps against 60 ps. The frozen table holds (no change to the
+clock tree, the placement, the pins or the outline), with 70 cells added and
+86 resized against the goals of 3,079 each, and the drop is 0.252% on VDD
+and 0.270% on VSS at 101.5 mW. Made at 2 threads, beside the top's A0 run::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 81 s
+    PASS  structure    7 of 7 items passed, 113 s
+    PASS  design       14 of 14 items passed, 124 s
+    PASS  placement    4 of 4 items passed, 297 s
+    PASS  crossings    4 of 4 items passed, 387 s
+    PASS  frozen       4 of 4 items passed, 468 s
+    PASS  grid         7 of 7 items passed, 566 s
+    PASS  lvs          7 of 7 items passed, 654 s
+    PASS  equiv        6 of 6 items passed, 1081 s
+    PASS  macros       7 of 7 items passed, 3041 s
+    PASS  power        3 of 3 items passed, 3388 s
+    PASS  rtl          6 of 6 items passed, 3422 s
+    PASS  parasitics   3 of 3 items passed, 3880 s
+    PASS  electrical   13 of 13 items passed, 3881 s
+    PASS  corners      11 of 11 items passed, 3888 s
+    PASS  slack        36 of 36 items passed, 3890 s
+    PASS  ir           2 of 2 items passed, 3978 s
+    PASS  bench        13 of 13 items passed, 4273 s
+    PASS  coverage     3 of 3 items passed, 4286 s
+    PASS  routing      6 of 6 items passed, 4518 s
+    PASS  gatesim      20 of 20 items passed, 8101 s
+    PASS  exceptions   3 of 3 items passed, 8916 s
+    PASS  clocks       10 of 10 items passed, 8919 s
+    PASS  constrained  19 of 19 items passed, 8919 s
+    PASS  sdc          22 of 22 items passed, 8921 s
+    PASS  drc          3 of 3 items passed, 9084 s
+    PASS  mutants      2 of 2 items passed, 9537 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lofa_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Top, A0
+~~~~~~~
+
+SIGNOFF FAIL, on two classes. Every other check passes: setup +14.6 ps at SS
+(a ``tx_ready`` input of slice 3), hold +11.9 ps, no data pin over 110 ps
+(worst 105.3 ps), no DRC marker in the 519 sampled windows of 2,592, LVS,
+routing, the slices' ``levels`` (the slice's run above reads PASS), and the
+die of 255,893 um2 against 260,000 um2. The run took 3.8 hours at 6 threads,
+with the slice's B0 run and other work beside it for most of it.
+
+- ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` read ERROR: the
+  constraint audit in ``shift`` at SS had not finished when the default
+  patience of 3 ended it at 60 minutes (the ``func`` audit had taken 51).
+  The top's configurations now give a patience of 5. A run of these four
+  checks alone on the same layout (``--only``, its own ``--out``) is in the
+  next section.
+- ``ir`` fails at 3.37% on VDD and 3.42% on VSS against 2.5%. The run counts
+  each slice with the 101.5 mW of the slice's own passing run (620.9 mW in
+  all, at TT); the earlier top run had no slice run to read and counted
+  none (0.79% and 0.91%). The voltage files hold one node for each slice, at
+  its centre on M1, and those four are the worst (23.4 to 24.0 mV); every
+  other instance of the top drops at most 6.1 mV on VDD and 6.8 mV on VSS
+  (0.87% and 0.97%). The slice's abstract gives its supply pins on M1 and M2
+  (its rails) as well as on M6, where the top joins it. How the command
+  spreads a block's current over its pins was not traced; the item is open
+  (``signoff/pending``), with the slice's abstract on M6 alone as the next
+  step.
+
+Made at 6 threads::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 78 s
+    PASS  design       14 of 14 items passed, 81 s
+    PASS  structure    6 of 6 items passed, 89 s
+    PASS  bench        14 of 14 items passed, 147 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 253 s
+    PASS  coverage     3 of 3 items passed, 295 s
+    PASS  rtl          6 of 6 items passed, 404 s
+    PASS  placement    4 of 4 items passed, 495 s
+    PASS  gatesim      20 of 20 items passed, 952 s
+    PASS  mutants      2 of 2 items passed, 2053 s
+    PASS  crossings    7 of 7 items passed, 3104 s
+    PASS  lvs          7 of 7 items passed, 3882 s
+    PASS  parasitics   3 of 3 items passed, 4703 s
+    PASS  electrical   13 of 13 items passed, 4704 s
+    PASS  slack        36 of 36 items passed, 4710 s
+    PASS  corners      11 of 11 items passed, 4711 s
+    PASS  drc          3 of 3 items passed, 5460 s
+    PASS  power        4 of 4 items passed, 8395 s
+    ERROR sdc          0 of 1 items passed, 11976 s
+    ERROR exceptions   0 of 1 items passed, 11976 s
+    ERROR constrained  0 of 1 items passed, 11976 s
+    ERROR clocks       0 of 1 items passed, 11976 s
+    PASS  grid         7 of 7 items passed, 12153 s
+    PASS  macros       11 of 11 items passed, 12304 s
+    FAIL  ir           0 of 2 items passed, 13081 s
+    PASS  routing      6 of 6 items passed, 13538 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL lofa_iwf (not signed off): 24 passed; failed: ir, clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, rebuilt, faults, record
+
+Top, B0
+~~~~~~~
+
+No whole run of the top's B0 was made. With the top's A0 run and the slice's
+B0 run going, the machine's memory did not hold a third: the first whole run
+lost a process to the OOM killer and was stopped, and the second, like two
+runs of ``--only frozen,slack,electrical,clocks,goals`` at 2 threads, was
+ended by a guard (a script outside the repository) that stops a run once the machine has less
+than 2.5 GB of memory left, so that the OOM killer does not take the others
+(it had taken the slice's B0 run once, which was then run again). Both
+partial runs passed ``frozen`` before they were ended: no change to the clock
+tree, the pins or the outline against the routed A0 database. In the flow's
+extraction the top's B0 meets every B0 rule (``runs/eco-b0.rst``).
+
+Previous layouts of the 230 um band
+-----------------------------------
+
+These runs are on the layouts before the closure changes: the slice as built
+by the flow from commit fd5b2d9 at 8 threads, the top of run 6 of its back end
+(``runs/top-route.rst``), and B0 of each by ECO (``runs/eco-b0.rst``). The
+top's is not the layout that a clean ``make`` of that commit rebuilds, as its
+section says.
+
+Slice, A0
+~~~~~~~~~
 
 The slice passes every check but the static drop on VSS, 0.569% against the
 slice's 0.5% share, which is listed as open: the 230 um band's slice is 7.8 um
@@ -60,7 +247,7 @@ bench figures equal run 5's. Made at 4 threads::
     SIGNOFF OPEN lofa_slice (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Slice, B0
----------
+~~~~~~~~~
 
 B0 passes every check but the same drop on VSS, whose open item was listed
 after this run had started, so its verdict reads FAIL. Setup slack is +8.4 ps
@@ -107,7 +294,7 @@ threads::
     SIGNOFF FAIL lofa_slice_b0 (not signed off): 28 passed; failed: ir; not applicable: antenna, rebuilt, levels, faults, record
 
 Top, A0
--------
+~~~~~~~
 
 The top's run is on run 6 of its back end (runs/top-route.rst) as built for
 the records, whose synthesis had not been redone against the 230 um band's
@@ -183,7 +370,7 @@ The top's ``levels`` alone, after the slice's run above
             fail lofa_slice: build/signoff/lofa_slice/report.json says OPEN [open: listed at the block's level]
 
 Top, B0
--------
+~~~~~~~
 
 No sign-off run of the top's B0 was made. A run of ``slack``, ``electrical``,
 ``frozen`` and ``clocks`` alone on the first ECO passed ``frozen`` (clock

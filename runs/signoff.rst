@@ -122,8 +122,8 @@ with the slice's B0 run and other work beside it for most of it.
   constraint audit in ``shift`` at SS had not finished when the default
   patience of 3 ended it at 60 minutes (the ``func`` audit had taken 51).
   The top's configurations now give a patience of 5. A run of these four
-  checks alone on the same layout (``--only``, its own ``--out``) is in the
-  next section.
+  checks alone on the same layout (``--only``, its own ``--out``, patience 5)
+  had not reached its audits when this record was written.
 - ``ir`` fails at 3.37% on VDD and 3.42% on VSS against 2.5%. The run counts
   each slice with the 101.5 mW of the slice's own passing run (620.9 mW in
   all, at TT); the earlier top run had no slice run to read and counted
@@ -131,10 +131,13 @@ with the slice's B0 run and other work beside it for most of it.
   its centre on M1, and those four are the worst (23.4 to 24.0 mV); every
   other instance of the top drops at most 6.1 mV on VDD and 6.8 mV on VSS
   (0.87% and 0.97%). The slice's abstract gives its supply pins on M1 and M2
-  (its rails) as well as on M6, where the top joins it. How the command
-  spreads a block's current over its pins was not traced; the item is open
-  (``signoff/pending``), with the slice's abstract on M6 alone as the next
-  step.
+  (its rails) as well as on M6, where the top joins it; an own analysis of
+  the same final DEF (OpenROAD's ``analyze_power_grid``, the slices at
+  101.5 mW each, the other cells at their default activity, not recorded
+  beyond this paragraph) put the slice node on M1 at the centre as well, at
+  0.6755 to 0.6759 V both with that abstract and with the supply pins on M6 alone, so
+  those shapes are not the cause. How the command spreads a block's current
+  over its pins was not traced; the item is open (``signoff/pending``).
 
 Made at 6 threads::
 

@@ -127,7 +127,8 @@ foreach {inst group} $cone_owner {
     dict set members $inst $group
   }
 }
-foreach inst $shared {
+# the group of the registers that drive a cell through logic, where that is one, else nothing
+proc driver_group {inst members} {
   set nets [inputs $inst]
   set sources {}
   set visited {}
@@ -148,7 +149,15 @@ foreach inst $shared {
     }
   }
   if {[dict size $sources] == 1} {
-    dict set members $inst [lindex [dict keys $sources] 0]
+    return [lindex [dict keys $sources] 0]
+  }
+  return ""
+}
+
+foreach inst $shared {
+  set group [driver_group $inst $members]
+  if {$group ne ""} {
+    dict set members $inst $group
   }
 }
 
@@ -165,27 +174,9 @@ foreach inst [$block getInsts] {
 }
 set joined 0
 foreach inst $free {
-  set nets [inputs $inst]
-  set sources {}
-  set visited {}
-  while {[llength $nets] && [dict size $sources] < 2} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    if {[dict exists $visited $net]} continue
-    dict set visited $net 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set driver [$iterm getInst]
-      set master [$driver getMaster]
-      if {[dict exists $members $driver]} {
-        dict set sources [dict get $members $driver] 1
-      } elseif {![$master isBlock] && ![$master isSequential]} {
-        lappend nets {*}[inputs $driver]
-      }
-    }
-  }
-  if {[dict size $sources] == 1} {
-    dict set members $inst [lindex [dict keys $sources] 0]
+  set group [driver_group $inst $members]
+  if {$group ne ""} {
+    dict set members $inst $group
     incr joined
   }
 }

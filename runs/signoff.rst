@@ -123,7 +123,7 @@ with the slice's B0 run and other work beside it for most of it.
   patience of 3 ended it at 60 minutes (the ``func`` audit had taken 51).
   The top's configurations now give a patience of 5. A run of these four
   checks alone on the same layout (``--only``, its own ``--out``, patience 5)
-  had not reached its audits when this record was written.
+  had not finished its audits when this record was written.
 - ``ir`` fails at 3.37% on VDD and 3.42% on VSS against 2.5%. The run counts
   each slice with the 101.5 mW of the slice's own passing run (620.9 mW in
   all, at TT); the earlier top run had no slice run to read and counted

@@ -5,12 +5,14 @@ Each configuration's whole sign-off, ``signoff run signoff/CONFIG.toml
 --record``, in both modes at the slow, typical and fast corners. The first
 section holds the runs on the closure layouts (``runs/closure.rst``), which
 ``make`` rebuilds at 8 threads from commit 0f40b5f for A0 and, with the ECO at
-4 threads, from commit 0bbdc9a for B0; the runs themselves started at commits
-2645e48 (slice A0: the same slice; the top's regions script came after),
-5cd17f0 (slice B0: later only in pending rows of the top) and 1912ec1 (top
-A0: commit 0f40b5f with the top's setup rows taken off the pending list). The RTL is that of commit
-91b9874. The figures of each recorded run are in ``runs/signoff.csv``. The
-runs on the earlier layouts of the 230 um band and on the 200 um band follow.
+4 threads, from commit 0bbdc9a for B0; the rewrite of the top's regions script
+in commit ea07342 gives the same placed database byte for byte. The runs
+started at commits 2645e48 (slice A0: the same slice; the top's regions
+script came after), 5cd17f0 (slice B0: later only in pending rows of the top)
+and 1912ec1 (top A0: commit 0f40b5f with the top's setup rows taken off the
+pending list). The RTL is that of commit 91b9874. The figures of each
+recorded run are in ``runs/signoff.csv``. The runs on the earlier layouts of
+the 230 um band and on the 200 um band follow.
 
 Closure layouts
 ---------------

@@ -37,10 +37,51 @@ def band(edge, depth, width, height):
     }[edge]
 
 
+def segment_supply_pins(text, layer, length, first):
+    """Cut each supply pin shape on layer that runs more than two lengths along x at first + k * length."""
+    cut_count = 0
+
+    def cut(block):
+        nonlocal cut_count
+        if not re.search(r"USE (POWER|GROUND)", block.group(2)):
+            return block.group(0)
+        lines = []
+        current = None
+        for line in block.group(2).splitlines(keepends=True):
+            match = re.match(r"\s*LAYER (\S+) ;", line)
+            if match:
+                current = match.group(1)
+            match = re.match(r"(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
+            if not match or current != layer:
+                lines.append(line)
+                continue
+            x0, y0, x1, y1 = map(float, match.groups()[1:])
+            if x1 - x0 <= 2 * length or y1 - y0 >= x1 - x0:
+                lines.append(line)
+                continue
+            edges = [x0]
+            position = first
+            while position < x1:
+                if position > x0:
+                    edges.append(position)
+                position += length
+            edges.append(x1)
+            for left, right in zip(edges, edges[1:]):
+                lines.append(f"{match.group(1)}RECT  {left:.3f} {y0:.3f} {right:.3f} {y1:.3f} ;\n")
+            cut_count += len(edges) - 2
+        return f"  PIN {block.group(1)}\n{''.join(lines)}  END {block.group(1)}"
+
+    text = re.sub(r"^  PIN (\S+)\n(.*?)^  END \1", cut, text, flags=re.M | re.S)
+    return text, cut_count
+
+
 def main():
     parser = argparse.ArgumentParser(description="Open the obstructions of a block's abstract over its pin bands.")
     parser.add_argument("lef")
     parser.add_argument("--band", type=float, required=True, help="depth of the band along each pin edge, um")
+    parser.add_argument("--segment-layer", help="layer of the supply pin shapes to cut into pieces")
+    parser.add_argument("--segment-length", type=float, help="length of each piece, um")
+    parser.add_argument("--segment-first", type=float, help="x of the first cut, um")
     args = parser.parse_args()
 
     text = open(args.lef).read()
@@ -120,6 +161,16 @@ def main():
             lines.append(f"     RECT  {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;")
 
     text = text[:obs.start(1)] + "\n".join(lines) + "\n" + text[obs.end(1):]
+    if args.segment_layer:
+        layer, length, first = args.segment_layer, args.segment_length, args.segment_first
+        if length is None or first is None or length <= 0:
+            print("abstract_pins: --segment-layer needs --segment-length above 0 and --segment-first", file=sys.stderr)
+            return 1
+        text, cuts = segment_supply_pins(text, layer, length, first)
+        if cuts == 0:
+            print(f"abstract_pins: no supply pin shape on {layer} to cut in {args.lef}", file=sys.stderr)
+            return 1
+        print(f"abstract_pins: supply pins on {layer} cut {cuts} times into pieces of {length} um")
     open(args.lef, "w").write(text)
     for (edge, layer), depth in sorted(depths.items()):
         print(f"abstract_pins: {edge} edge, {layer} pins {depth:.3f} um deep")

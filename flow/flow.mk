@@ -267,7 +267,7 @@ views: $(VIEWS_DIR)/views.done
 $(VIEWS_DIR)/inputs.sha: FORCE | $(BUILD_DIR)/final/final.odb
 	$(call stamp,$(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/final.spef $(COMMON_INPUTS) $(FLOW_DIR)/views.tcl \
 	  $(FLOW_DIR)/abstract_pins.py $(FLOW_DIR)/cts_constraints.tcl $(call hook,views),\
-	  $(COMMON_SETTINGS) $(VIEW_CORNERS) $(foreach name,$(PLACE_VARS) $(CTS_VARS),$(name)=$($(name))))
+	  $(COMMON_SETTINGS) $(VIEW_CORNERS) $(foreach name,$(PLACE_VARS) $(CTS_VARS) $(VIEW_VARS),$(name)=$($(name))))
 
 $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/inputs.sha
 	@for corner in $(VIEW_CORNERS); do \
@@ -278,7 +278,9 @@ $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/inputs.sha
 	    || { tail -n 30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	@ls $(VIEW_FILES) > /dev/null
-	$(if $(PIN_BAND),@python3 $(FLOW_DIR)/abstract_pins.py --band $(PIN_BAND) $(VIEWS_DIR)/$(DESIGN_NAME).lef)
+	$(if $(PIN_BAND),@python3 $(FLOW_DIR)/abstract_pins.py --band $(PIN_BAND) \
+	  $(if $(SUPPLY_PIN_LAYER),--segment-layer $(SUPPLY_PIN_LAYER) --segment-length $(SUPPLY_PIN_PIECE) \
+	  --segment-first $(SUPPLY_PIN_FIRST_CUT)) $(VIEWS_DIR)/$(DESIGN_NAME).lef)
 	@touch $@
 
 # views for chip integration: layout, abstract, timing views by corner, netlist, parasitics by corner and the

@@ -13,6 +13,15 @@ PIN_BAND = 0.2
 # pins reach past the band; between pins the band keeps the 72 nm that wide metal takes on M4 and M5
 PIN_DEPTH = 0.4
 PIN_BAND_CLEARANCE = 0.072
+# the abstract's M6 supply straps are written as pieces one top M7 strap pitch long (flow/abstract_pins.py), so
+# that a drop analysis of the top joins the slice's current where the top's straps meet them; the top's M7 straps
+# (flow/power_top.tcl) stand at 1.728 to 3.360 um modulo 10.8 um, and the slices at x = 14.256 um (BLOCK_STRIP),
+# so over a slice they lie at 9.072 to 10.704 um modulo 10.8 in its own frame, and a cut at 4.5 um modulo 10.8
+# lies midway between them, under no top strap
+SUPPLY_PIN_LAYER = M6
+SUPPLY_PIN_PIECE = 10.8
+SUPPLY_PIN_FIRST_CUT = 4.5
+VIEW_VARS = PIN_BAND SUPPLY_PIN_LAYER SUPPLY_PIN_PIECE SUPPLY_PIN_FIRST_CUT
 FLOORPLAN_TCL = floorplan_slice.tcl
 FLOORPLAN_VARS = PIN_BAND PIN_DEPTH PIN_BAND_CLEARANCE CORE_UTILIZATION MACRO_ROWS_HALO MACRO_PAIR_CHANNEL TAP_DISTANCE IO_PLACER_H IO_PLACER_V \
   BAND_HEIGHT BLOCK_MARGIN BLOCK_CHANNEL BLOCK_STRIP

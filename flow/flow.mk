@@ -71,7 +71,8 @@ ADDITIONAL_LEFS = $(MACRO_LEFS)
 export DESIGN_NAME FLOW_DIR FLOW_HOOKS NUM_CORES PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS PLACE_SITE TAP_CELL_NAME \
   MAKE_TRACKS SET_RC_TCL SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS SYNTH_NETLIST SDC_FILE \
   SCAN_SWAP_TCL SCAN_STITCH_TCL CORNERS \
-  $(FLOORPLAN_VARS) $(POWER_VARS) $(PLACE_VARS) $(REPAIR_VARS) $(CTS_VARS) $(GRT_VARS) $(ROUTE_VARS) $(FINAL_VARS)
+  $(FLOORPLAN_VARS) $(POWER_VARS) $(PLACE_VARS) $(REPAIR_VARS) $(CTS_VARS) $(GRT_VARS) $(ROUTE_VARS) $(FINAL_VARS) \
+  $(ROUTE_REPAIR_VARS)
 
 SDC_DEPENDS ?= $(SDC_FILE) $(wildcard constraints/$(DESIGN_NAME)_ports.sdc)
 COMMON_INPUTS = $(FLOW_DIR)/load.tcl $(SDC_DEPENDS) $(BLOCK_VIEWS)
@@ -218,7 +219,7 @@ ROUTED_DB = $(if $(ECO_START),$(BUILD_DIR)/eco/eco.odb,$(BUILD_DIR)/$(ROUTED_STA
 $(BUILD_DIR)/route_repair/inputs.sha: FORCE | $(BUILD_DIR)/route/route.odb
 	$(call stamp,$(BUILD_DIR)/route/route.odb $(COMMON_INPUTS) $(FLOW_DIR)/route_repair.tcl $(CTS_SCRIPTS) \
 	  $(call hook,route_repair),\
-	  $(COMMON_SETTINGS) $(foreach name,$(PLACE_VARS) $(CTS_VARS) $(REPAIR_VARS) $(FINAL_VARS),$(name)=$($(name))))
+	  $(COMMON_SETTINGS) $(foreach name,$(PLACE_VARS) $(CTS_VARS) $(REPAIR_VARS) $(FINAL_VARS) $(ROUTE_REPAIR_VARS),$(name)=$($(name))))
 
 $(BUILD_DIR)/route_repair/route_repair.odb: $(BUILD_DIR)/route_repair/inputs.sha
 	$(call run_stage,route_repair,$(FLOW_DIR)/route_repair.tcl,$(BUILD_DIR)/route/route.odb)

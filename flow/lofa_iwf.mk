@@ -87,6 +87,10 @@ GRT_VARS = GRT_LAYER_ADJUSTMENT GRT_REPAIR_DESIGN
 DROUTE_END_ITER = 64
 ROUTE_REPAIR = 1
 ROUTE_VARS = DROUTE_END_ITER
+# the repair on extracted wires aims higher: on the layout of the segmented slice abstract it stopped at +9.0 ps by
+# its own reading, where a fresh extraction of the same database read +1.2 ps on the tx_data ports
+ROUTE_REPAIR_SETUP_MARGIN = 16
+ROUTE_REPAIR_VARS = ROUTE_REPAIR_SETUP_MARGIN
 
 # fill, extraction and stream
 FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -3,5 +3,5 @@
 # undone if it loses
 proc repair_routed {} {
   repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES)" \
-    -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+    -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 }

@@ -114,3 +114,75 @@ hold buffers                          not counted     13,403 (5.90%)
 The spine of the last build (flow/spine_top.tcl, at the tree step): 45 cells,
 pads slice 0 16, slice 1 12, band 1, slice 2 3, slice 3 0; branches 532.4 to
 540.7 ps slow and 364.0 to 373.5 ps fast.
+
+The top's drop at the slices
+----------------------------
+
+Failing lines (top A0 sign-off on the layout of the previous section)::
+
+    FAIL  ir  0 of 2 items passed
+          drop/VDD: 3.37% (at most 2.5%)
+          drop/VSS: 3.42% (at most 2.5%)
+
+Only four nodes were over 1%, one for each slice, at the slice's centre on M1
+(23.4 to 24.0 mV); every other instance of the top dropped at most 6.1 mV
+(VDD) and 6.8 mV (VSS). Each slice counts with the 101.5 mW of its own
+sign-off run.
+
+Cause: the drop analysis gives each instance one node, at the average of its
+supply pin shapes, joined by a near-zero resistance to a terminal at the
+middle of each pin shape. The slice's abstract had each M6 supply strap as
+one pin shape 329 um long, so the whole of a slice's 145 mA entered the top's
+grid at the middle of its 20 straps, at the slice's centre column, and ran
+along 0.288 um of M6 to the nearest M7 straps. In the layout the slice's M6
+straps take their current from the M5 straps below along their whole length.
+
+Fix (flow/abstract_pins.py, flow/lofa_slice.mk): the abstract writes each
+M6 supply strap as abutting pieces one top M7 strap pitch long (10.8 um), cut
+midway between the top's straps (4.5 um modulo 10.8 um in the slice's frame),
+so that each top strap that crosses a slice takes its share. The metal is the
+same, and the top's power grid came out unchanged (the same special nets).
+
+An own analysis of the final DEF before the change (OpenROAD's
+analyze_power_grid, the sign-off's layer resistances, the slices at 101.5 mW
+each and every other instance at zero) read the slice nodes so:
+
+==================================  ==================  ==================
+Slice node voltage, VDD             whole-width straps  10.8 um pieces
+==================================  ==================  ==================
+u_slice0                            0.67656 V           0.69852 V
+u_slice1                            0.67620 V           0.69790 V
+u_slice2                            0.67639 V           0.69798 V
+u_slice3                            0.67641 V           0.69847 V
+==================================  ==================  ==================
+
+An earlier analysis of the same kind (every other cell at its default
+activity) gave the same slice node voltage with the abstract's M1 and M2
+supply shapes as without them, so those shapes play no part.
+
+The top's layout moved with the new abstract, although the synthesized
+netlist, the floorplan and the grid are the same: the placer and router see
+the slice's supply pins as pieces now. The first build read +1.24 ps at the
+final stage on slice 0's tx_data ports, where the repair on extracted wires
+had stopped at +9.0 ps by its own reading, with 8 ps in hand as asked. A fresh
+extraction of the repair's own database, before fill, read +1.24 ps too, so
+the gap is the repair's working estimate, not fill. The repair on extracted
+wires now aims at 16 ps (ROUTE_REPAIR_SETUP_MARGIN in flow/lofa_iwf.mk); the
+other stages keep 8 ps. Its own reading was then +15.45 ps and the final stage
++8.14 ps. Letting it route a round for any gain changed nothing (its rounds 2
+and 3 were undone).
+
+====================================  ==================  ==================
+Figure (top A0, flow)                 previous section    segmented abstract
+====================================  ==================  ==================
+setup after the tree's repair         +9.9 ps             +9.93 ps
+routed, before repair on wires        +17.0 ps            +1.56 ps
+final setup / TNS                     +16.53 / 0          +8.14 / 0
+final hold                            +12.16 ps           +10.95 ps
+final worst setup endpoint            MAC bank address    slice 0 tx_data
+hold buffers (make eco-checks)        13,403 (5.90%)      10,035 (4.53%)
+====================================  ==================  ==================
+
+The B0 ECO on this layout (make lofa_iwf-b0) was clean after two rounds:
+final setup +7.64 ps and hold +5.95 ps at B0's 10 ps of uncertainty, 341 of
+141,572 instances touched (0.24%), hold buffers 4.53%.

@@ -39,4 +39,6 @@ slice, rail-end keep-outs  final      +10.9 / 0        8.2        6         0   
 top, lane inputs 15 early  final      -1.8 / -1.8      10.5       not kept  0            not kept  not kept    closure.rst
 top, setup margin 8        final      -23.8 / -53      11.6       not kept  0            186,825   150,476     closure.rst
 top, response cells        final      +16.5 / 0        12.2       2         0            186,105   145,122     closure.rst
+top, segmented abstract    final      +1.2 / 0         11.0       13        0            185,813   141,572     closure.rst
+top, route repair aim 16   final      +8.1 / 0         11.0       13        0            185,813   141,572     closure.rst
 =========================  =========  ===============  =========  ========  ===========  ========  ==========  ===========================

@@ -163,6 +163,9 @@ module lofa_search_lane
   logic [EP_ID_BITS-1:0]                 compare_flood;
   logic [TAG_BITS-1:0]                   compare_tag;
   logic                                  compare_ingress;
+  logic                                  compare_live;
+  logic [1:0]                            compare_seen;
+  logic                                  early_sa;
   logic [ENTRIES-1:0]                    key_entry;
   logic [ADDR_BITS:0]                    result_source;
   logic [EP_ID_BITS-1:0]                 result_flood;
@@ -239,6 +242,8 @@ module lofa_search_lane
   logic [ENTRIES-1:0]                    respond_pick;
   logic                                  respond_later;
   logic                                  respond_now;
+  logic                                  respond_early;
+  logic                                  result_answered;
   logic [TAG_BITS-1:0]                   select_tag;
 
   // credits
@@ -430,14 +435,23 @@ module lofa_search_lane
     compare_flood = '0;
     compare_tag = '0;
     compare_ingress = 1'b0;
+    compare_live = 1'b0;
+    compare_seen = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       compare_source = compare_source | ({(ADDR_BITS + 1){compare_entry[e]}} & entry_word[e][WORD_SRC_KIND:WORD_DATA_LSB]);
       compare_sa = compare_sa | (compare_entry[e] & entry_sa[e]);
       compare_flood = compare_flood | ({EP_ID_BITS{compare_entry[e]}} & entry_word[e][WORD_DATA_LSB +: EP_ID_BITS]);
       compare_tag = compare_tag | ({TAG_BITS{compare_entry[e]}} & entry_word[e][WORD_TAG_LSB +: TAG_BITS]);
       compare_ingress = compare_ingress | (compare_entry[e] & entry_word[e][WORD_SRC_KIND]);
+      compare_live = compare_live | (compare_entry[e] & searching[e]);
+      compare_seen = compare_seen | ({2{compare_entry[e]}} & ~pending[e] & ~out[e]);
     end
   end
+
+  // an SA search whose halves are both here, or whose other half has already missed, completes whatever
+  // the compares give, so it is answered from this stage and the result stage sends only its learn report;
+  // a half one cycle ahead still reads as out here, so no search is answered twice
+  assign early_sa = (|compare_valid) & compare_sa & compare_live & (&(compare_seen | compare_valid));
 
   always_ff @(posedge clk) begin
     compare_entry <= flight_entry;
@@ -470,6 +484,7 @@ module lofa_search_lane
     result_flood <= compare_flood;
     result_tag <= compare_tag;
     result_ingress <= compare_ingress;
+    result_answered <= respond_early;
     way_hit <= arrive_hit;
     for (int w = 0; w < 2; w++)
       way_row[w] <= bank_result[w][compare_bank[w]];
@@ -732,10 +747,11 @@ module lofa_search_lane
   assign respond_waiting = waiting & busy & entry_sa;
   assign respond_pick = lowest(respond_waiting);
   assign respond_later = !check_valid & (|respond_waiting);
-  assign respond_now = !check_valid & !(|respond_waiting) & complete_sa;
+  assign respond_early = !check_valid & !(|respond_waiting) & early_sa;
+  assign respond_now = !check_valid & !(|respond_waiting) & !early_sa & complete_sa & !result_answered;
 
   always_comb begin
-    select_tag = result_tag;
+    select_tag = early_sa ? compare_tag : result_tag;
     if (|respond_waiting) begin
       select_tag = '0;
       for (int e = 0; e < ENTRIES; e++)
@@ -747,7 +763,7 @@ module lofa_search_lane
     if (!reset_n)
       rsp_valid <= 1'b0;
     else
-      rsp_valid <= answer | respond_later | respond_now;
+      rsp_valid <= answer | respond_later | respond_now | respond_early;
   end
 
   always_ff @(posedge clk) begin
@@ -798,7 +814,7 @@ module lofa_search_lane
             searching_next = 1'b0;
             pending_next = '0;
           end
-          if (complete_sa & !respond_now)
+          if (complete_sa & !respond_now & !result_answered)
             waiting_next = 1'b1;
           if (complete_da & !result_hit & !push_entry_valid)
             waiting_next = 1'b1;
@@ -849,6 +865,8 @@ module lofa_search_lane
     req_valid |-> (|alloc));
   a_credits_bounded: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     ($countones(busy) + 32'(req_credit)) <= SEARCH_CREDITS);
+  a_early_answer_completes: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
+    result_answered & (|result_valid) |-> complete_sa);
   a_push_has_room: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     push & !check_valid |-> room);
 

@@ -80,10 +80,21 @@ Beat 0 of a VXLAN frame is therefore in the transmit register 22 cycles after
 it was accepted, 21 cycles after it entered the receive register. The search
 step counts the slice's registers on the way out and back, and the search
 engine's run record gives its stages. A group C-DA makes no bank search, so
-its frame leaves a few cycles earlier. An SA search takes 8 cycles without
-contention, one more than the plan's 7, because the compare is registered
-beside each bank; its answer only retires the request, so it sets no frame's
-latency.
+its frame leaves a few cycles earlier.
+
+A search's round trip is counted from the edge that loads the slice's request
+register to the edge that loads its response register, with the band-edge
+register a cycle after the slice's. Without contention, an SA search takes 7
+cycles and a DA search with its endpoint read and check takes 11 (the frame
+table's step also counts the cycle in which the lane issues the request).
+Contention here means another request for the same bank in the same cycle (a
+search, or the table writer after 16 refused cycles), or another answer of the
+lane leaving in the cycle in which this one is due. An SA answer carries only
+the tag, and a search whose two halves were read in the same cycle completes
+whether or not either hits. The search lane therefore sends it from the stage
+at which the banks have registered their compares, and the learn report follows
+a cycle later from the result stage. The SA answer only retires the request, so
+it sets no frame's latency.
 
 A PBB frame becomes VXLAN, whose lengths and checksum sit in beat 0, so it is
 held whole. It is released in the cycle its last beat leaves the parser,

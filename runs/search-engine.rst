@@ -140,3 +140,82 @@ runs with the same structure differ by more than 150 ps. They need places at
 the band's edge facing their slice. The lane's operand select and index hash
 (``bank_row``) and the MAC address select were not changed. Clock tree,
 routing and sign-off timing were not run.
+
+SA round trip
+-------------
+
+Without contention the SA search took 8 cycles against the requirements' 7.
+After the band-edge register the search lane has six stages: presentation
+(``present_ways``), grant (the banks' grant registers and ``bank_row``), the
+bank read, the banks' compare and row registers, the lane's result registers
+(``way_hit``, ``way_row``) and the response register (``rsp_valid``). The lane
+decided an SA answer at the result stage, from ``complete``, which waits for
+``way_hit``. The compare registers beside each bank added a stage in front of
+the result stage and took none out, so every answer left a cycle later.
+
+The timing of the first placement rules out the obvious cures. Removing the
+compare register again gives back the -404 ps path from the SRAM through the
+compare and across the band, and deciding completion from the banks' hit bits
+in the lane's compare stage would put the band crossing in front of the entry
+state and the response select. An SA answer needs neither, because it carries
+only the tag, and a search whose two halves were read in the same cycle
+completes whether or not either hits. Uncontended searches always read both
+halves in the same cycle. The lane now sends the answer from its compare stage
+when both halves are there, or when the other half has already missed. The
+inputs are the lane's own ``compare_valid``, ``compare_entry`` and entry state,
+so no path across the band changes. The learn report and the DA search keep
+the result stage, and an answer that meets an endpoint check or a waiting
+answer still leaves from there. ``result_answered`` stops the result stage from
+answering the same search again, and the assertion
+``a_early_answer_completes`` checks that every search answered early does
+complete there.
+
+The search block's bench (``tb/search/lofa_search_tb.sv``) times searches on
+every lane at the block's own ports, with nothing else in flight. It failed on
+the previous RTL with 12 errors, every SA search reading 8 cycles. The block's
+testbench cannot time a search, since the slices' search ports lie inside the
+design and the sign-off's design check refuses a bench that reaches there
+(``bench/inside``, 28 places, tried once and withdrawn).
+
+The top was synthesized and laid out to the final stage in a build folder of
+its own with the committed slice views, on 4 threads. The bench figures come
+from ``signoff run signoff/lofa_iwf.toml --only design,bench`` on each RTL.
+
+=====================================  ==================  ==================
+Figure                                 before              after
+=====================================  ==================  ==================
+SA search, miss or hit, each lane      8                   7
+SA search a cycle after a DA search    8                   7
+DA search with its endpoint read       11                  11
+workload, 256-byte, one endpoint       1000, 1000, 1000    1000, 1000, 1000
+backpressure, short                    445, 909            445, 908
+synthesized cells, registers           54,370, 19,872      54,675, 19,876
+synthesis estimate                     +1.3 ps             +2.6 ps
+placement setup, hold                  +16.91, +12.33 ps   +22.37, +12.59 ps
+global route setup, hold               -1.53, +10.05 ps    -6.41, +9.59 ps
+final setup, hold                      +8.14, +10.95 ps    +22.28, +10.30 ps
+cells after layout, SLVT               116,949, 16.5%      113,766, 17.6%
+=====================================  ==================  ==================
+
+The bench figures are the lowest lane's beats per kcycle. The 1 beat lost on
+``+test=short`` (frames under 256 bytes, which may stall on bank conflicts) was
+not traced. The new registers are ``result_answered``, one per lane. At the
+final stage the worst setup paths are the slices' ``tx_ready`` inputs and
+``tx_data`` outputs against their port budgets, and the worst hold paths are
+scan inputs at the 10 ps hold margin. The search lanes' own endpoints stand well
+clear:
+
+::
+
+  u_slice0/tx_ready[0] (lofa_slice)                       994.57  972.30   22.28
+  tx_data[295] (output)                                   828.59  803.11   25.48
+  u_search.g_lane[0].u_lane.rsp_valid$_DFF_P_/D          1190.12 1120.86   69.26
+  u_search.g_lane[2].u_lane.waiting[7]$_DFF_P_/D         1197.05 1116.88   80.17
+  u_search.g_lane[0].u_lane.result_answered$_DFF_P_/D    1190.63 1019.82  170.80
+
+On the final layout of the previous RTL the response register read +84.9 ps
+and the waiting bits +81.5 ps. At placement the worst path ends at lane 1's
+``pending`` bits (+22.37 ps). At global route, before the repair on extracted
+wires, it is the map-write register ``slice_map_wr_data[31]`` (-6.41 ps), which
+the repair closes. The router reported no violation. Equivalence, netlist
+simulation, mutants, the early sign-off and the whole sign-off were not run.

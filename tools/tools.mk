@@ -56,3 +56,20 @@ $(foreach level,lofa_slice lofa_iwf,$(eval $(call level_rules,$(level))))
 .PHONY: synth equiv
 synth: synth-lofa_slice synth-lofa_iwf
 equiv: equiv-lofa_slice equiv-lofa_iwf
+
+# block testbench of the search engine: uncontended round trips, on every lane
+SEARCH_BENCH_DIR ?= $(BUILD)/search_bench
+SEARCH_LANE_RTL ?= rtl/search/lofa_search_lane.sv
+SEARCH_BENCH_FILES = rtl/lofa_pkg.sv rtl/common/lofa_clock_gate.sv rtl/common/lofa_sram_256x128.sv \
+  rtl/search/lofa_lru_arbiter.sv rtl/search/lofa_mac_bank.sv rtl/search/lofa_endpoint_bank.sv \
+  $(SEARCH_LANE_RTL) rtl/search/lofa_search.sv tb/scan/sram_models.sv \
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/search/lofa_search_tb.sv
+
+.PHONY: search-bench
+search-bench:
+	@mkdir -p $(SEARCH_BENCH_DIR)
+	@printf '%s\n' $(abspath $(SEARCH_BENCH_FILES)) > $(SEARCH_BENCH_DIR)/files.f
+	cd $(SEARCH_BENCH_DIR) && poppy sim -f files.f --top lofa_search_tb --seed 1 -nospecify --timescale 1ns/1ps \
+	  > sim.log 2>&1 || { tail -n 30 sim.log; exit 1; }
+	@grep -q '^RESULT PASS' $(SEARCH_BENCH_DIR)/sim.log || { tail -n 30 $(SEARCH_BENCH_DIR)/sim.log; exit 1; }
+	@grep -E 'cycles|RESULT' $(SEARCH_BENCH_DIR)/sim.log | tail -n 12

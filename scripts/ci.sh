@@ -62,6 +62,7 @@ if [ $flow_ok = 1 ]; then
     wait ${pids[$index]} || failed+=(${checks[$index]})
   done
 fi
+run search-bench make search-bench || failed+=(search-bench)
 run floorplan.bad make check-floorplan-bad || failed+=(floorplan.bad)
 run flow-result.bad make flow-result-bad || failed+=(flow-result.bad)
 

@@ -140,8 +140,32 @@ proc eco_round {} {
   puts "eco: [dict size $changed] nets routed again"
 
   global_route -congestion_report_file $out/congestion.rpt
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter $::env(DROUTE_END_ITER) -output_drc $out/drc.rpt -verbose 1
+
+  # a call can end with a few knots left, where new cells crowd the old wires at a macro's pins; the nets of
+  # each violation then lose their wires too and are routed again
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -droute_end_iter $::env(DROUTE_END_ITER) -output_drc $out/drc.rpt -verbose 1
+    set report [open $out/drc.rpt]
+    set text [read $report]
+    close $report
+    set left [regexp -all -line {^violation type:} $text]
+    if {$left == 0} {
+      break
+    }
+    set knotted {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        dict set knotted $name $net
+      }
+    }
+    dict for {name net} $knotted {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: $left router violations left after call $call, [dict size $knotted] of their nets routed again"
+    global_route -congestion_report_file $out/congestion.rpt
+  }
 }
 
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {

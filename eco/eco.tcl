@@ -150,7 +150,7 @@ proc eco_round {} {
     set text [read $report]
     close $report
     set left [regexp -all -line {^violation type:} $text]
-    if {$left == 0} {
+    if {$left == 0 || $call == 3} {
       break
     }
     set knotted {}

@@ -166,3 +166,38 @@ fifth). The rounds still route changed nets afresh, and some come back
 longer, so the count does not fall in every round; the loop keeps its last
 round, which here is clean. The sign-off figures of both levels' B0 are in
 ``runs/signoff.rst``.
+
+The layout of the 7-cycle SA search
+-----------------------------------
+
+On the layout of ``runs/closure.rst`` with the segmented slice abstract, the
+top's ECO was clean after two rounds (13 pins over 80 ps after the first,
+none after the second): final setup +7.64 ps and hold +5.95 ps, 341 of
+141,572 instances touched (0.24%), hold buffer share 4.53%. That layout was
+then replaced by the one of the 7-cycle SA search (``runs/search-engine.rst``),
+on which the top's ECO has not converged.
+
+The start is harder: 507 pins over 80 ps (setup +15.6 ps and hold +5.3 ps at
+10 ps of uncertainty in the ECO's extraction). The first round rerouted 364
+nets, and the router's first call left one short on M6 at the west pin edge
+of endpoint bank 1's SRAM (x = 202.8 um, y = 326.5 um); the extraction
+refused the layout (2 faults). A second call now follows in that case
+(``eco/eco.tcl``), which closed it. After the first round 173 pins remain over
+80 ps, up to 187 ps at the inputs of the repair's own buffers, and setup is
+-16.0 ps at lane 2's ``flight_valid[0]``. In the second round the router left
+58 violations, all on M6 along the same pin edge (x = 202.8 to 203.6 um,
+y = 300 to 327 um), and further calls on the same wires left 29. With the
+violating nets' wires removed before each further call the route closed, but
+setup fell to -39.4 ps at 26 ends (lane 3's ``way_row``) and 171 pins stayed
+over 80 ps, up to 270 ps. In the third round three calls left 66, 57 and 4
+violations, and the stage stopped (``make lofa_iwf-b0`` at 6 threads on
+commit 3e8e7d3; the last call now keeps the violating wires, so that such a
+stop reports them as violations rather than as open nets). A trial
+that routed every signal net afresh in each round (the clock tree kept its
+wires) read +9.0 ps setup after the first round but 568 pins over 80 ps, and
+was stopped in its second.
+
+The cause lies at the endpoint SRAMs' pin edges in the band's middle column,
+where the slew repair's buffers and the A0 wires compete for M6 and the
+routes that come back are long. B0 of the top is open on this layout: no
+ECO run has met the slew rule with setup met.

@@ -41,4 +41,5 @@ top, setup margin 8        final      -23.8 / -53      11.6       not kept  0   
 top, response cells        final      +16.5 / 0        12.2       2         0            186,105   145,122     closure.rst
 top, segmented abstract    final      +1.2 / 0         11.0       13        0            185,813   141,572     closure.rst
 top, route repair aim 16   final      +8.1 / 0         11.0       13        0            185,813   141,572     closure.rst
+top, SA search in 7        final      +22.3 / 0        10.3       1         0            185,542   138,389     search-engine.rst
 =========================  =========  ===============  =========  ========  ===========  ========  ==========  ===========================

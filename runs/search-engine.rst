@@ -178,7 +178,8 @@ design and the sign-off's design check refuses a bench that reaches there
 (``bench/inside``, 28 places, tried once and withdrawn).
 
 The top was synthesized and laid out to the final stage in a build folder of
-its own with the committed slice views, on 4 threads. The bench figures come
+its own with the committed slice views, on 4 threads; the build at 8 threads
+in the project's own build folder gave the same final DEF byte for byte. The bench figures come
 from ``signoff run signoff/lofa_iwf.toml --only design,bench`` on each RTL.
 
 =====================================  ==================  ==================

@@ -52,7 +52,10 @@ The slice's abstract has pins on three edges and none on the south edge:
 y = 52.908 um, ``rst_n``, ``cfg_lane_en``, ``scan_en``, ``test_mode`` and
 eight ``scan_in`` and ``scan_out``), 522 on M4 on the east edge (the transmit
 port) and 699 on M5 on the north edge (the search, configuration and map
-ports, at a pitch of 0.432 to 0.480 um). Its supply pins are its M6 straps.
+ports, at a pitch of 0.432 to 0.480 um). Its supply pins are its M6 straps,
+each written as abutting pieces 10.8 um long, cut at x = 4.5 + 10.8k um, so
+that a drop analysis of the top feeds a slice's current into every top M7
+strap that crosses it rather than at the middle of each strap.
 The abstract closes M1 to M6 over the whole outline, except a band 0.2 um deep
 along the pin edges on M3 to M6, where the top's router reaches the pins.
 
@@ -140,13 +143,13 @@ the same).
 ==============================================  ===========================  ===========================
 Sinks                                           Slow                         Fast
 ==============================================  ===========================  ===========================
-every register and SRAM clock pin (151,985)     495.4 to 553.4 ps,           340.9 to 376.5 ps,
-                                                skew 58.0 ps                 skew 35.6 ps
-latest sink (the insertion)                     593.6 ps                     401.9 ps
-slice 0 registers (33,026 a slice)              524.3 to 553.4 ps            349.7 to 376.5 ps
-slice 1 registers                               520.6 to 549.8 ps            348.9 to 375.7 ps
-slice 2 registers                               507.1 to 536.2 ps            346.6 to 373.4 ps
-slice 3 registers                               495.4 to 524.5 ps            340.9 to 367.8 ps
+every register and SRAM clock pin (151,989)     489.7 to 555.0 ps,           339.0 to 377.8 ps,
+                                                skew 65.3 ps                 skew 38.8 ps
+latest sink (the insertion)                     595.3 ps                     403.2 ps
+slice 0 registers (33,026 a slice)              525.9 to 555.0 ps            351.0 to 377.8 ps
+slice 1 registers                               521.3 to 550.4 ps            349.5 to 376.4 ps
+slice 2 registers                               506.9 to 536.0 ps            346.6 to 373.5 ps
+slice 3 registers                               494.9 to 524.0 ps            340.7 to 367.6 ps
 a slice alone, from its own pin                 262.8 to 291.9 ps,           172.2 to 199.1 ps,
                                                 insertion 315.3 ps           insertion 213.6 ps
 ==============================================  ===========================  ===========================
@@ -156,7 +159,7 @@ register or SRAM, 120 ps of skew across the block and 60 ps in a slice (29.1 ps
 slow, 26.8 ps fast in each). The worst slew in the clock tree is 52.7 ps, at a
 buffer of a slice's tree, against 60 ps. ``ref_clk`` clocks only the divider,
 its toggle and the reference reset synchronizer beside its pin: insertion
-74.4 ps slow and 48.3 ps fast, skew 1.6 ps.
+98.0 ps slow and 65.5 ps fast, skew 0.4 ps slow and 1.1 ps fast.
 
 Port timing
 -----------
@@ -296,27 +299,20 @@ Revision B0
 
 B0 is an ECO on each level's routed A0 database, the slice's first and then
 the top level's on the slice's B0 views. The outline, the pins, the clock tree
-and the SRAM placement are frozen. In the slice every A0 cell keeps its place,
-and at the top level the slices and SRAMs do, while 2 resized cells moved.
+and the SRAM placement are frozen. In the slice every A0 cell keeps its place.
 The slice's B0 abstract is the same as A0's, pin for pin. B0 adds buffers for
 slew and resizes cells, within the specification's limit of 3% of each level's
-instances (``make eco-checks``):
+instances (``make eco-checks``). The slice's B0 adds 70 cells and resizes 86
+(156 instances, 0.15%), and meets the hold and transition rules with setup met:
++11.8 ps setup and +3.2 ps hold (10 ps uncertainty) in the flow's extraction,
+and in its whole sign-off setup +13.7 ps, hold +3.4 ps and a worst data slew
+of 75.6 ps.
 
-=====================  ==============  ==============
-Figure                 Slice           Top level
-=====================  ==============  ==============
-cells added            70              283
-cells resized          86              252
-cells moved            0               2
-instances touched      156 (0.15%)     535 (0.37%)
-=====================  ==============  ==============
-
-Both levels' B0 meet the hold and transition rules with setup met in the
-flow's extraction: the slice at +11.8 ps setup and +3.2 ps hold (10 ps
-uncertainty), the top level at +3.8 ps and +4.1 ps, with no data pin over
-80 ps (run record "B0 by ECO"). The slice's B0 passes its
-whole sign-off (setup +13.7 ps, hold +3.4 ps, worst data slew 75.6 ps); the
-top level's B0 has had no whole sign-off run.
+The top level's B0 is open on the present A0 layout: its ECO has not met the
+80 ps rule with setup met, and the router leaves violations at the endpoint
+SRAMs' pin edges (run record "B0 by ECO"). On the previous A0 layout it met
+every B0 rule in the flow's extraction (+7.64 ps setup, +5.95 ps hold,
+0.24% of the instances touched), without a whole sign-off run.
 
 B0's constraints stand beside A0's (``constraints/lofa_iwf_func_b0.sdc``,
 ``constraints/lofa_iwf_shift_b0.sdc`` and the slice's pair). Each reads the A0

@@ -183,6 +183,11 @@ final worst setup endpoint            MAC bank address    slice 0 tx_data
 hold buffers (make eco-checks)        13,403 (5.90%)      10,035 (4.53%)
 ====================================  ==================  ==================
 
+The top's whole sign-off of the later layout of the 7-cycle SA search
+(``runs/signoff.rst``), which has the same abstract, reads the drop at 0.78%
+on VDD and 0.76% on VSS (5.45 mV at a clock buffer in the band); the slice
+nodes read 1.5 mV.
+
 The B0 ECO on this layout (make lofa_iwf-b0) was clean after two rounds:
 final setup +7.64 ps and hold +5.95 ps at B0's 10 ps of uncertainty, 341 of
 141,572 instances touched (0.24%), hold buffers 4.53%.

@@ -10,8 +10,10 @@ in commit ea07342 gives the same placed database byte for byte. The runs
 started at commits 2645e48 (slice A0: the same slice; the top's regions
 script came after), 5cd17f0 (slice B0: later only in pending rows of the top)
 and 1912ec1 (top A0: commit 0f40b5f with the top's setup rows taken off the
-pending list). The RTL is that of commit 91b9874. The figures of each
-recorded run are in ``runs/signoff.csv``. The runs on the earlier layouts of
+pending list). The RTL is that of commit 91b9874. The top's A0 run of this
+section is later: on the layout that commit a91b990 rebuilds, with the RTL of
+commit f64dff0 (the 7-cycle SA search); the top's earlier run follows it. The
+figures of each recorded run are in ``runs/signoff.csv``. The runs on the earlier layouts of
 the 230 um band and on the 200 um band follow.
 
 Closure layouts
@@ -113,6 +115,64 @@ and 0.270% on VSS at 101.5 mW. Made at 2 threads, beside the top's A0 run::
 Top, A0
 ~~~~~~~
 
+The layout of the 7-cycle SA search (``runs/search-engine.rst``) with the
+segmented slice abstract (``runs/closure.rst``), made at 8 threads by
+``make synth-lofa_iwf lofa_iwf-final lofa_iwf-gds`` from commit a91b990, and
+signed off from that commit at 8 threads (3.8 hours, with the top's B0 ECO
+trials beside it).
+
+SIGNOFF FAIL on ``levels`` alone. The slice's whole run above reads PASS, but
+the slice is tested where it stands, by the top's bench, so its run counts
+the top's RTL, and ``rtl/search/lofa_search_lane.sv`` changed after it. The
+slice's GDS is the same. The cure is a whole run of the slice on this commit
+and then one of the top, which is what ``make signoff`` does; neither was run
+in this session. Every other check passes: setup +19.2 ps at SS (a
+``tx_ready`` input of slice 0), hold +9.5 ps (FF), no data pin over 110 ps
+(worst 106.6 ps), the static drop 0.78% on VDD and 0.76% on VSS against 2.5%
+(5.45 mV at a clock buffer in the band; the slice nodes read 1.5 mV), at
+619.9 mW on the mixed workload (TT), the DRC deck (258 rules) with no marker,
+LVS, routing with no violation, the constraint audits (patience 5), coverage
+99.88% of lines and 99.85% of branches, and mutants 29 of 30 and 19 of 20::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 97 s
+    PASS  structure    6 of 6 items passed, 110 s
+    PASS  design       14 of 14 items passed, 110 s
+    PASS  bench        14 of 14 items passed, 166 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 226 s
+    PASS  coverage     3 of 3 items passed, 298 s
+    PASS  rtl          6 of 6 items passed, 326 s
+    PASS  gatesim      20 of 20 items passed, 681 s
+    PASS  mutants      2 of 2 items passed, 1546 s
+    PASS  crossings    7 of 7 items passed, 2478 s
+    PASS  drc          3 of 3 items passed, 3905 s
+    PASS  lvs          7 of 7 items passed, 3928 s
+    PASS  parasitics   3 of 3 items passed, 4258 s
+    PASS  electrical   13 of 13 items passed, 4259 s
+    PASS  slack        36 of 36 items passed, 4263 s
+    PASS  corners      11 of 11 items passed, 4263 s
+    PASS  grid         7 of 7 items passed, 4444 s
+    PASS  placement    4 of 4 items passed, 4462 s
+    PASS  exceptions   3 of 3 items passed, 11307 s
+    PASS  constrained  19 of 19 items passed, 11308 s
+    PASS  clocks       16 of 16 items passed, 11308 s
+    PASS  sdc          23 of 23 items passed, 11312 s
+    PASS  macros       11 of 11 items passed, 11721 s
+    PASS  power        4 of 4 items passed, 12235 s
+    PASS  ir           2 of 2 items passed, 13134 s
+    PASS  routing      6 of 6 items passed, 13695 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL lofa_iwf (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Top, A0, the layout before the segmented abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 SIGNOFF FAIL, on two classes. Every other check passes: setup +14.6 ps at SS
 (a ``tx_ready`` input of slice 3), hold +11.9 ps, no data pin over 110 ps
 (worst 105.3 ps), no DRC marker in the 519 sampled windows of 2,592, LVS,
@@ -182,7 +242,9 @@ Made at 6 threads::
 Top, B0
 ~~~~~~~
 
-No whole run of the top's B0 was made. With the top's A0 run and the slice's
+On the present A0 layout the top's B0 ECO does not converge and no B0
+database exists to sign off (``runs/eco-b0.rst``). On the earlier layout,
+no whole run of the top's B0 was made. With the top's A0 run and the slice's
 B0 run going, the machine's memory did not hold a third: the first whole run
 lost a process to the OOM killer and was stopped, and the second, like two
 runs of ``--only frozen,slack,electrical,clocks,goals`` at 2 threads, was

@@ -278,10 +278,9 @@ not in these figures and stays in the chip's share.
 Each figure assumes the current that its level draws in its sign-off run, its
 power over the typical corner's supply. The slice's A0 run drew 101.5 mW, with
 a static drop of 0.25% on VDD and 0.27% on VSS against its 0.5% share
-(run record "Sign-off runs"). The top level drew
-620.9 mW in its A0 run with each slice counted at its own run's 101.5 mW; its
-instances drop at most 0.87% on VDD and 0.97% on VSS, but the command's node
-for each slice reads 3.37% and 3.42%, over the top's 2.5%, which is open
+(run record "Sign-off runs"). The top level drew 619.9 mW in its A0 run with
+each slice counted at its own run's 101.5 mW, with a static drop of 0.78% on
+VDD and 0.76% on VSS against its 2.5% share; the slice nodes drop 1.5 mV
 (run record "Sign-off runs").
 
 Routing blockages

@@ -26,20 +26,24 @@ else
 
 # repair under B0's rules, on top of the constraints' own figures
 # the top's lane inputs have little room between hold at the fast corner and setup at the slow one, so its hold
-# repair aims at the constraint alone; each of its rounds wires the changed nets afresh, and some come back longer,
-# so it takes more rounds
+# repair aims at the constraint alone. The top repairs with the router's rounds on the routed design
+# (tools/hooks/lofa_iwf/eco.tcl), whose own slack reads up to 8 ps better than a full extraction of the result
+# and that 3 ps better than sign-off's on the A0 layout, so its setup repair aims at 12 ps
 eco_top = $(filter lofa_iwf,$(DESIGN_NAME))
 ECO_HOLD_MARGIN = $(if $(eco_top),0,2)
-ECO_SETUP_MARGIN = 0
+ECO_SETUP_MARGIN = $(if $(eco_top),12,0)
 # the flow's extraction and the sign-off's differ by a few ps of slew on long nets
 ECO_SLEW_MARGIN = $(if $(eco_top),3,10)
 # hold buffers that the repair may add, as a share of the instances, below the 3% touch budget
 ECO_BUFFER_PERCENT = 2
-ECO_ROUNDS = $(if $(eco_top),8,3)
+# rounds of the slice's repair and most rounds of the top's
+ECO_ROUNDS = 3
 # the slice keeps every A0 cell in place, so its frozen table holds the whole placement; the top's band is too
 # full for resized cells to fit where they stand, so it legalizes them and holds its SRAMs and slices in place
 ECO_KEEP_PLACES = $(if $(eco_top),0,1)
-ECO_VARS = ECO_ROUNDS ECO_KEEP_PLACES ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_BUFFER_PERCENT
+# the top sizes drivers for slew before its repair, which would else buffer long nets in the band's middle
+ECO_SIZE_FIRST = $(if $(eco_top),1,0)
+ECO_VARS = ECO_SIZE_FIRST ECO_ROUNDS ECO_KEEP_PLACES ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_BUFFER_PERCENT
 export ECO_VARS $(ECO_VARS)
 
 $(BUILD_DIR)/eco/inputs.sha: FORCE | $(ECO_START)

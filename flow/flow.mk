@@ -254,7 +254,7 @@ $(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/gds_inputs.sha
 
 # router violations and extracted slack of the routed level, against the open items
 flow-result: $(BUILD_DIR)/final/final.odb
-	python3 scripts/flow_result.py --level $(DESIGN_NAME) --drc $(BUILD_DIR)/$(ROUTED_STAGE)/drc.rpt \
+	python3 scripts/flow_result.py --level $(DESIGN_NAME) --drc $(dir $(ROUTED_DB))drc.rpt \
 	  --log $(BUILD_DIR)/final/final.log
 
 # abstract views of the routed block

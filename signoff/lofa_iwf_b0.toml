@@ -83,19 +83,19 @@ modes = ["func"]
 input_pct = [0.0, 5.0]
 output_pct = [0.0, 5.0]
 
-# B0's touch budget is 3% of A0's 145,122 instances before fill, over added, resized and moved cells together
+# B0's touch budget is 3% of A0's 138,389 instances before fill, over added, resized and moved cells together
 # (make eco-touched); each alone stays within it here
 [[goal]]
 figure = "cells_added"
-max = 4353
+max = 4151
 
 [[goal]]
 figure = "cells_resized"
-max = 4353
+max = 4151
 
 [[goal]]
 figure = "cells_moved"
-max = 4353
+max = 4151
 
 [[goal]]
 figure = "cells_removed"

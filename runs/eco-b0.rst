@@ -14,11 +14,14 @@ for the slice, its views; the top's ECO reads the slice's B0 views. The ECO
 extracts the layout, repairs slew and capacitance, then hold and setup under
 the B0 constraints (``constraints/LEVEL_MODE_b0.sdc``), legalizes only what
 it changed, routes the changed nets again and extracts, in up to three rounds
-at the slice and eight at the top (five before the closure layouts), stopping
-at the first round with nothing left. The slice keeps every A0 cell
-in place: a resized cell that no longer fits where it stands keeps its old
-size. The top's band is too full for that, so there the cells that the repair
-resized are legalized with the new ones.
+at the slice, stopping at the first round with nothing left. The slice keeps
+every A0 cell in place: a resized cell that no longer fits where it stands
+keeps its old size. The top first sizes the drivers of nets over the slew
+limit, then repairs on the routed design in the router's own rounds, each
+routed, extracted and kept only if it gains (the last section below; before
+it the top took up to eight of the slice's rounds). The top's band is too
+full for resized cells to keep their places, so there they are legalized
+with the new ones.
 
 Exposure at A0
 --------------
@@ -201,3 +204,61 @@ The cause lies at the endpoint SRAMs' pin edges in the band's middle column,
 where the slew repair's buffers and the A0 wires compete for M6 and the
 routes that come back are long. B0 of the top is open on this layout: no
 ECO run has met the slew rule with setup met.
+
+Sizing first, and the repair on the routed design
+-------------------------------------------------
+
+Two probes on the same A0 layout (commit a74e815) found where the setup went.
+The slice's kind of round repairs slew first with ``repair_design``, which
+buffers: 393 buffers and 309 resized cells for the 507 pins over 80 ps (289
+nets). Timed before routing, with extracted wires for the untouched nets and
+the repair's estimates for the new ones, setup fell from +16.2 ps to
+-87.9 ps at lane 2's ``way_row[15]``; that path runs from MAC bank 0's
+``row[19]`` register to the lane through eleven buffers, four of them new, at
+35 to 61 ps each. Routed, the same repair left 49 router violations after a
+whole call, on M2 to M6 at x = 199 to 204 um, y = 304 to 394 um: the middle
+column's east edge, at the west pin edge of endpoint bank 1's SRAM and in the
+strip below endpoint bank 3. Both probes read the slices' A0 views, so their
+start reads +16.2 ps where the ECO, on the B0 views, reads +15.6 ps. The router's own rounds
+(``repair_routed_timing``, which undoes a round that loses) undid both of its
+rounds with that repair first (setup -61.0 and -60.9 ps after routing).
+
+Most of these nets are driven by small buffers (BUFx2 to BUFx5) over
+distances of 37 um at the median, across an SRAM; a stronger driver cures
+their slew without new cells or longer wires. ``eco/eco.tcl`` now sizes first
+at the top (``ECO_SIZE_FIRST``): each driver of a net over its limit takes the
+smallest cell of its own function, no smaller than it, that brings every pin of
+the net under the limit less 3%, keeps its input net under it too and keeps
+setup slack through it at 12 ps or what it had; registers, clock cells, SRAMs,
+slices and ports keep their size. Then the level's hook runs the router's own
+rounds, with clock nets and their drivers ``dont_touch`` and setup repair
+without moves, clones, removals or rebuilt logic. Figures from
+``make lofa_iwf-b0`` at 4 threads (commit 3365033) and ``scripts/eco_checks.py``:
+
+==============================================  ============================
+Figure                                          Top
+==============================================  ============================
+A0 instances before fill                        138,389
+exposure: pins over 80 ps, nets                 507, 289
+exposure: hold ends under 0 at 10 ps            0
+exposure: worst hold, setup WNS (ps)            +5.3, +15.6
+sizing: drivers tried, sized                    286, 272
+after sizing: pins over 80 ps, setup, hold      49, +15.6 ps, +5.3 ps
+router's rounds: pins at or over the limits     101 at its start, 2, 0
+ECO end (full extraction): setup, hold          +15.6 ps, +5.3 ps
+ECO end: pins over 80 ps, capacitance misses    0, 0
+router violations (``eco/drc.rpt``)             0
+cells added, resized, moved, removed            111, 355, 55, 0
+instances touched                               469, 0.34%
+hold buffer share, A0 and B0                    3.29%, 3.28%
+final setup, hold (flow, final stage, ps)       +18.02, +5.30
+ECO stage time                                  106 s
+==============================================  ============================
+
+The router's rounds count pins at or over the limits by their own quick
+extraction, hence 101 at their start where the full extraction of the sized
+layout reads 49 over. 52 of the moved cells were also resized. The
+picture ``runs/lofa_iwf_b0_routed.png`` is this B0 layout
+(``make lofa_iwf-b0-routed-picture``). The slice's
+ECO is unchanged (its ``eco.odb`` is the same byte for byte). The sign-off
+figures of the top's B0 are in ``runs/signoff.rst``.

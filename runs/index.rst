@@ -42,4 +42,6 @@ top, response cells        final      +16.5 / 0        12.2       2         0   
 top, segmented abstract    final      +1.2 / 0         11.0       13        0            185,813   141,572     closure.rst
 top, route repair aim 16   final      +8.1 / 0         11.0       13        0            185,813   141,572     closure.rst
 top, SA search in 7        final      +22.3 / 0        10.3       1         0            185,542   138,389     search-engine.rst
+top B0, slew buffers       probe      -87.9 / n/a      4.8        n/a       not routed   n/a       n/a         eco-b0.rst
+top B0, sizing first       final      +18.0 / 0        5.3        n/a       0            n/a       138,500     eco-b0.rst
 =========================  =========  ===============  =========  ========  ===========  ========  ==========  ===========================

@@ -307,11 +307,13 @@ instances (``make eco-checks``). The slice's B0 adds 70 cells and resizes 86
 and in its whole sign-off setup +13.7 ps, hold +3.4 ps and a worst data slew
 of 75.6 ps.
 
-The top level's B0 is open on the present A0 layout: its ECO has not met the
-80 ps rule with setup met, and the router leaves violations at the endpoint
-SRAMs' pin edges (run record "B0 by ECO"). On the previous A0 layout it met
-every B0 rule in the flow's extraction (+7.64 ps setup, +5.95 ps hold,
-0.24% of the instances touched), without a whole sign-off run.
+The top level's B0 first gives the drivers of nets over 80 ps a larger cell
+of the same function, then repairs the rest on the routed design; the cells
+that it resized may move, while the SRAMs and slices stay where they are. It
+adds 111 cells, resizes 355 and moves 55 (469 instances, 0.34%) and meets
+every B0 rule in the flow's extraction: +18.0 ps setup, +5.3 ps hold at 10 ps
+of uncertainty, no data pin over 80 ps and a hold buffer share of 3.28% (run
+record "B0 by ECO"). The top's B0 has had no whole sign-off run.
 
 B0's constraints stand beside A0's (``constraints/lofa_iwf_func_b0.sdc``,
 ``constraints/lofa_iwf_shift_b0.sdc`` and the slice's pair). Each reads the A0

@@ -218,6 +218,8 @@ proc size_for_slew {} {
   set tried 0
   dict for {net_name limit} $nets {
     set net [get_nets $net_name]
+    set db_net [$block findNet $net_name]
+    if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} continue
     set aim [expr {$limit * $keep}]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} continue

@@ -255,6 +255,9 @@ final setup, hold (flow, final stage, ps)       +18.02, +5.30
 ECO stage time                                  106 s
 ==============================================  ============================
 
+At 8 threads, the count that ``make signoff`` uses, both levels' ECOs give the
+same ``eco.odb`` byte for byte as at 4.
+
 The router's rounds count pins at or over the limits by their own quick
 extraction, hence 101 at their start where the full extraction of the sized
 layout reads 49 over. 52 of the moved cells were also resized. The

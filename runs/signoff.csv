@@ -12,7 +12,7 @@ lofa_iwf,exceptions,7
 lofa_iwf,hold_slack_ns,0.009498
 lofa_iwf,max_delays_ns,0.7407
 lofa_iwf,period_ns,0.7407
-lofa_iwf,power_mw,619.911
+lofa_iwf,power_mw,619.899
 lofa_iwf,setup_slack_ns,0.019159
 lofa_iwf,synth_cells,54651
 lofa_iwf,timed_endpoints,115453
@@ -21,7 +21,7 @@ lofa_slice,bench_lane_beats_256_per_kcycle,1000
 lofa_slice,bench_lane_beats_backpressure_per_kcycle,445
 lofa_slice,bench_lane_beats_one_endpoint_per_kcycle,1000
 lofa_slice,bench_lane_beats_per_kcycle,1000
-lofa_slice,bench_lane_beats_short_per_kcycle,909
+lofa_slice,bench_lane_beats_short_per_kcycle,908
 lofa_slice,cell_area_um2,19093.9
 lofa_slice,core_area_um2,34663.1
 lofa_slice,die_area_um2,34840.8
@@ -29,7 +29,7 @@ lofa_slice,excepted_endpoints,0
 lofa_slice,exceptions,3
 lofa_slice,hold_slack_ns,0.007036
 lofa_slice,period_ns,0.7407
-lofa_slice,power_mw,101.451
+lofa_slice,power_mw,101.448
 lofa_slice,setup_slack_ns,0.013212
 lofa_slice,synth_cells,64306
 lofa_slice,timed_endpoints,170540

@@ -3,7 +3,8 @@ Sign-off runs
 
 Each configuration's whole sign-off, ``signoff run signoff/CONFIG.toml
 --record``, in both modes at the slow, typical and fast corners. The first
-section holds the runs on the closure layouts (``runs/closure.rst``), which
+section holds the runs on the present layouts, the second the runs on the
+closure layouts (``runs/closure.rst``), which
 ``make`` rebuilds at 8 threads from commit 0f40b5f for A0 and, with the ECO at
 4 threads, from commit 0bbdc9a for B0; the rewrite of the top's regions script
 in commit ea07342 gives the same placed database byte for byte. The runs
@@ -15,6 +16,113 @@ section is later: on the layout that commit a91b990 rebuilds, with the RTL of
 commit f64dff0 (the 7-cycle SA search); the top's earlier run follows it. The
 figures of each recorded run are in ``runs/signoff.csv``. The runs on the earlier layouts of
 the 230 um band and on the 200 um band follow.
+
+Present layouts
+---------------
+
+The runs on the layouts that ``make`` rebuilds from the present commits: the
+slice as before, the top of the 7-cycle SA search with the segmented slice
+abstract (commit a91b990; the landing checks in a clean clone of commit
+e4663bf rebuilt both levels' final DEF byte for byte before that run was
+stopped for want of memory), and B0 by the ECO of commit 3365033
+(``runs/eco-b0.rst``). Each run is at the default thread count unless
+named.
+
+Slice, A0
+~~~~~~~~~
+
+Signed off from commit a74e815, before the top's run below. SIGNOFF PASS,
+with the same figures as the closure layout's run: setup +13.2 ps (SS), hold
++7.0 ps (FF), worst data slew 84.3 ps against 110 ps, clock pins 29.5 ps,
+static drop 0.27% (1.89 mV) at 101.4 mW on the mixed workload, and the bench's
+short-frame figure at 908 beats per kcycle (909 before the SA search
+change)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 52 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 72 s
+    PASS  design       14 of 14 items passed, 85 s
+    PASS  structure    7 of 7 items passed, 90 s
+    PASS  grid         7 of 7 items passed, 122 s
+    PASS  bench        13 of 13 items passed, 124 s
+    PASS  coverage     3 of 3 items passed, 185 s
+    PASS  macros       7 of 7 items passed, 206 s
+    PASS  crossings    4 of 4 items passed, 335 s
+    PASS  equiv        6 of 6 items passed, 363 s
+    PASS  mutants      2 of 2 items passed, 458 s
+    PASS  electrical   13 of 13 items passed, 680 s
+    PASS  parasitics   3 of 3 items passed, 682 s
+    PASS  corners      11 of 11 items passed, 702 s
+    PASS  slack        36 of 36 items passed, 704 s
+    PASS  lvs          7 of 7 items passed, 708 s
+    PASS  rtl          6 of 6 items passed, 960 s
+    PASS  drc          3 of 3 items passed, 1354 s
+    PASS  gatesim      20 of 20 items passed, 1405 s
+    PASS  routing      6 of 6 items passed, 1612 s
+    PASS  power        3 of 3 items passed, 2081 s
+    PASS  ir           2 of 2 items passed, 2305 s
+    PASS  exceptions   3 of 3 items passed, 3472 s
+    PASS  clocks       10 of 10 items passed, 3474 s
+    PASS  constrained  19 of 19 items passed, 3475 s
+    PASS  sdc          22 of 22 items passed, 3477 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lofa_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top, A0
+~~~~~~~
+
+Signed off from commit 21721a9 at 8 threads (4.4 hours, with the slice's B0
+run beside it for most of that time), on the layout that commit a91b990
+rebuilds. SIGNOFF PASS, the top's first: ``levels`` now reads the slice's run
+above as PASS. Of the figures in ``runs/signoff.csv`` only power moved against
+the run on commit a91b990 below (619.911 to 619.899 mW). Setup +19.2 ps at SS (a
+``tx_ready`` input of slice 0), hold +9.5 ps (FF), no data pin over 110 ps
+(worst 106.6 ps), clock pins 24.1 ps, static drop 0.78% on VDD (5.45 mV) and
+0.76% on VSS against 2.5%, the DRC deck (258 rules) with no marker, LVS,
+routing, the constraint audits, coverage 99.88% of lines and 99.85% of
+branches, and mutants 29 of 30 and 19 of 20::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 94 s
+    PASS  design       14 of 14 items passed, 98 s
+    PASS  structure    6 of 6 items passed, 106 s
+    PASS  bench        14 of 14 items passed, 167 s
+    PASS  equiv        6 of 6 items passed, 215 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed, 290 s
+    PASS  rtl          6 of 6 items passed, 317 s
+    PASS  placement    4 of 4 items passed, 390 s
+    PASS  gatesim      20 of 20 items passed, 765 s
+    PASS  mutants      2 of 2 items passed, 1527 s
+    PASS  grid         7 of 7 items passed, 3065 s
+    PASS  crossings    7 of 7 items passed, 3203 s
+    PASS  macros       11 of 11 items passed, 4218 s
+    PASS  lvs          7 of 7 items passed, 4577 s
+    PASS  drc          3 of 3 items passed, 4593 s
+    PASS  power        4 of 4 items passed, 5045 s
+    PASS  ir           2 of 2 items passed, 6304 s
+    PASS  parasitics   3 of 3 items passed, 6750 s
+    PASS  electrical   13 of 13 items passed, 6750 s
+    PASS  slack        36 of 36 items passed, 6757 s
+    PASS  corners      11 of 11 items passed, 6757 s
+    PASS  exceptions   3 of 3 items passed, 15186 s
+    PASS  clocks       16 of 16 items passed, 15188 s
+    PASS  constrained  19 of 19 items passed, 15189 s
+    PASS  sdc          23 of 23 items passed, 15191 s
+    PASS  routing      6 of 6 items passed, 15761 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lofa_iwf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Closure layouts
 ---------------
@@ -125,8 +233,8 @@ SIGNOFF FAIL on ``levels`` alone. The slice's whole run above reads PASS, but
 the slice is tested where it stands, by the top's bench, so its run counts
 the top's RTL, and ``rtl/search/lofa_search_lane.sv`` changed after it. The
 slice's GDS is the same. The cure is a whole run of the slice on this commit
-and then one of the top, which is what ``make signoff`` does; neither was run
-in this session. Every other check passes: setup +19.2 ps at SS (a
+and then one of the top, which is what ``make signoff`` does; both were made
+later, on the same layouts (Present layouts, above). Every other check passes: setup +19.2 ps at SS (a
 ``tx_ready`` input of slice 0), hold +9.5 ps (FF), no data pin over 110 ps
 (worst 106.6 ps), the static drop 0.78% on VDD and 0.76% on VSS against 2.5%
 (5.45 mV at a clock buffer in the band; the slice nodes read 1.5 mV), at

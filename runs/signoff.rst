@@ -86,7 +86,10 @@ the run on commit a91b990 below (619.911 to 619.899 mW). Setup +19.2 ps at SS (a
 (worst 106.6 ps), clock pins 24.1 ps, static drop 0.78% on VDD (5.45 mV) and
 0.76% on VSS against 2.5%, the DRC deck (258 rules) with no marker, LVS,
 routing, the constraint audits, coverage 99.88% of lines and 99.85% of
-branches, and mutants 29 of 30 and 19 of 20::
+branches, and mutants 29 of 30 and 19 of 20. ``make flat-timing clock-tree``
+on these two runs' parasitics gives the figures of the README again: flat
+setup +20.1 ps (slow, func) and hold +7.0 ps (fast), clock slew 52.7 ps,
+insertion 595.3 ps, skew 65.3 ps and 29.1 ps a slice::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s

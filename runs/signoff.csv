@@ -38,7 +38,7 @@ lofa_slice_b0,bench_lane_beats_256_per_kcycle,1000
 lofa_slice_b0,bench_lane_beats_backpressure_per_kcycle,445
 lofa_slice_b0,bench_lane_beats_one_endpoint_per_kcycle,1000
 lofa_slice_b0,bench_lane_beats_per_kcycle,1000
-lofa_slice_b0,bench_lane_beats_short_per_kcycle,909
+lofa_slice_b0,bench_lane_beats_short_per_kcycle,908
 lofa_slice_b0,cell_area_um2,19099
 lofa_slice_b0,core_area_um2,34663.1
 lofa_slice_b0,die_area_um2,34840.8
@@ -46,7 +46,7 @@ lofa_slice_b0,excepted_endpoints,0
 lofa_slice_b0,exceptions,3
 lofa_slice_b0,hold_slack_ns,0.00335
 lofa_slice_b0,period_ns,0.7407
-lofa_slice_b0,power_mw,101.457
+lofa_slice_b0,power_mw,101.454
 lofa_slice_b0,setup_slack_ns,0.013672
 lofa_slice_b0,synth_cells,64306
 lofa_slice_b0,timed_endpoints,170540

@@ -127,6 +127,53 @@ insertion 595.3 ps, skew 65.3 ps and 29.1 ps a slice::
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS lofa_iwf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+Slice, B0
+~~~~~~~~~
+
+Signed off from commit e4663bf at 3 threads, beside the top's A0 run (a first
+attempt at 2 threads was ended by the machine's memory guard when a landing
+check ran beside both). SIGNOFF PASS with the closure run's figures: setup
++13.7 ps, hold +3.4 ps at 10 ps of uncertainty, worst data slew 75.6 ps
+against 80 ps, clock pins 29.5 ps, the frozen table unchanged (clock tree,
+placement, pins, outline), 70 cells added and 86 resized, drop 0.27% at
+101.5 mW::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 74 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 104 s
+    PASS  design       14 of 14 items passed, 126 s
+    PASS  grid         7 of 7 items passed, 274 s
+    PASS  equiv        6 of 6 items passed, 287 s
+    PASS  placement    4 of 4 items passed, 314 s
+    PASS  crossings    4 of 4 items passed, 340 s
+    PASS  frozen       4 of 4 items passed, 408 s
+    PASS  lvs          7 of 7 items passed, 681 s
+    PASS  macros       7 of 7 items passed, 1358 s
+    PASS  parasitics   3 of 3 items passed, 2310 s
+    PASS  electrical   13 of 13 items passed, 2311 s
+    PASS  slack        36 of 36 items passed, 2323 s
+    PASS  corners      11 of 11 items passed, 2323 s
+    PASS  rtl          6 of 6 items passed, 3075 s
+    PASS  bench        13 of 13 items passed, 3088 s
+    PASS  coverage     3 of 3 items passed, 3636 s
+    PASS  routing      6 of 6 items passed, 3787 s
+    PASS  power        3 of 3 items passed, 4507 s
+    PASS  ir           2 of 2 items passed, 4779 s
+    PASS  gatesim      20 of 20 items passed, 5625 s
+    PASS  drc          3 of 3 items passed, 6461 s
+    PASS  mutants      2 of 2 items passed, 6982 s
+    PASS  exceptions   3 of 3 items passed, 8392 s
+    PASS  clocks       10 of 10 items passed, 8395 s
+    PASS  constrained  19 of 19 items passed, 8396 s
+    PASS  sdc          22 of 22 items passed, 8398 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lofa_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 Closure layouts
 ---------------
 

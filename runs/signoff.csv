@@ -4,19 +4,19 @@ lofa_iwf,bench_lane_beats_backpressure_per_kcycle,445
 lofa_iwf,bench_lane_beats_one_endpoint_per_kcycle,1000
 lofa_iwf,bench_lane_beats_per_kcycle,1000
 lofa_iwf,bench_lane_beats_short_per_kcycle,908
-lofa_iwf,cell_area_um2,17371.5
+lofa_iwf,cell_area_um2,17798.7
 lofa_iwf,core_area_um2,255738
 lofa_iwf,die_area_um2,255893
-lofa_iwf,excepted_endpoints,12
-lofa_iwf,exceptions,7
-lofa_iwf,hold_slack_ns,0.009498
+lofa_iwf,excepted_endpoints,48
+lofa_iwf,exceptions,9
+lofa_iwf,hold_slack_ns,0.009868
 lofa_iwf,max_delays_ns,0.7407
 lofa_iwf,period_ns,0.7407
-lofa_iwf,power_mw,619.899
-lofa_iwf,setup_slack_ns,0.019159
+lofa_iwf,power_mw,621.989
+lofa_iwf,setup_slack_ns,0.017032
 lofa_iwf,synth_cells,54651
-lofa_iwf,timed_endpoints,115453
-lofa_iwf,wire_length_um,2.15178e+06
+lofa_iwf,timed_endpoints,115381
+lofa_iwf,wire_length_um,2.13726e+06
 lofa_slice,bench_lane_beats_256_per_kcycle,1000
 lofa_slice,bench_lane_beats_backpressure_per_kcycle,445
 lofa_slice,bench_lane_beats_one_endpoint_per_kcycle,1000

@@ -318,7 +318,9 @@ more repeaters each (26 crossings, 36 repeaters). It adds 123 cells, resizes
 +14.0 ps setup and +5.2 ps hold at 10 ps of uncertainty in the flow's
 extraction, a hold buffer share of 3.37%, and no data pin over 80 ps at the
 slow corner in the sign-off's extraction (worst 79.8 ps; run record "The far
-slices' crossings").
+slices' crossings"). The top level's B0 whole sign-off passes with setup
++17.0 ps, hold +4.9 ps at 10 ps of uncertainty and a worst data slew of
+79.8 ps (run record "Sign-off runs", "Top, B0, whole run").
 
 B0's constraints stand beside A0's (``constraints/lofa_iwf_func_b0.sdc``,
 ``constraints/lofa_iwf_shift_b0.sdc`` and the slice's pair). Each reads the A0
